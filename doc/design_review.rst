@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could
+show. A second round of cases was read against the plan and the requirements
+later, and the architecture that answers them is described in the
+specification. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. No requirement was eased.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covering test or run
+   * - R1
+     - With the entry column seeded at the window corner and cells past the
+       last row or column held at 65,535, the exit anti-diagonal through
+       (63,63) has one live cell of twelve, and rows 0 to 4 and columns 0 to 5
+       are never loaded into the band.
+     - high
+     - Superseded by S1: a window is a banded recursion over its 64 rows,
+       seeded by row -1 (the entry column) and ending in row 63 (the exit
+       column). The candidate set carries 13 template bases before the window
+       and 12 after it.
+     - Model cases with an insertion and a deletion within six positions of a
+       boundary over three windows (tests/cases); the model's cross-check
+       against an unwindowed recursion; the top bench's boundary run.
+   * - R2
+     - Ranking over the next job's 256 cycles finds the winner after the next
+       job has overwritten the exit buffer, so the written-back column is the
+       wrong job's.
+     - high
+     - Winner by a 16-way minimum within a few cycles of the scores, lower
+       index on ties. The read-back ends about 60 steps into the next job, and
+       the scheduler holds the next job's step 126 until it has ended.
+     - Top bench checks of every later window's scores, which rest on the
+       written-back columns (P, Q, P jobs); tie cases; tile bench read-back
+       checks.
+   * - R3
+     - With one shared gated enable, the empty records after well B's last
+       step mean that its last stage 2 is never captured.
+     - medium
+     - Stage 2 has its own enable, and every state register belongs to one
+       well. A job's last row is finished by the steps of the following job or
+       by empty-row steps when none follows.
+     - Tile bench runs with stalls after well A's and well B's steps and
+       around a job's last steps; top bench: the last job before a gap in
+       traffic reports.
+   * - R4
+     - Queued APB writes applied at whatever job boundary they reach, so a
+       job can see a mix of old and new costs.
+     - medium
+     - A commit applies a committed set at one job boundary (see S3).
+     - Top bench commit run against the model.
+   * - R5
+     - A core reset alone loses completed APB writes, and an APB write during
+       a core reset is taken by logic in reset or stalls APB.
+     - medium
+     - The write and committed sets live in ``apb_clk`` and only the APB reset
+       clears them. APB completes during a core reset, and the core reloads
+       from the committed set before the links become ready.
+     - Top bench reset runs: core reset in each cycle of a commit, APB access
+       in the first cycle after each reset, each reset alone in mid-traffic,
+       both together.
+   * - R6
+     - Two jobs of one pair back to back, or one job apart, use a stale entry
+       column.
+     - medium
+     - Jobs run in order. A prefetch of a pair waits for its write-back, and
+       the second of two consecutive jobs of one pair waits for the first
+       one's write-back. That is the one case outside the 268-cycle figure,
+       because of the data dependency.
+     - Top bench runs with P, P and P, Q, P; the workload keeps consecutive
+       jobs on different pairs and reports window_cycles.
+   * - R7
+     - A tile of 80 by 67 um at 62% leaves almost no area for cells besides
+       the flops.
+     - high
+     - The tile is sized from its first scan netlist at 62%, about 95 by
+       79 um, and utilization is not raised.
+     - First synthesis counts in runs/; the floorplan check on the placed
+       tile.
+   * - R8
+     - An insertion split of 250 ps and 250 ps was drawn for a shorter trunk.
+     - medium
+     - Tile insertion at most 200 ps with its clock gates at the root, the top
+       at most 300 ps to the tile pins.
+     - The hierarchy insertion and skew script on the first clock-tree run.
+   * - R9
+     - Two edge-1 registers reach only 8 of the 16 tiles, and the spine needs
+       about 3,700 cells.
+     - medium
+     - Four edge-1 groups, one over each pair of tile columns.
+     - First top synthesis; placed timing of the spine stages at SS.
+   * - R10
+     - The exit buffer's read-back selection adds about 1,100 cells.
+     - low
+     - Estimate raised, tile about 26,700 cells.
+     - First tile synthesis.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covering test or run
+   * - S1
+     - With the band ending on rows 52 to 63, the error-free diagonal path's
+       last computed cell is (57,57), so pulses 58 to 63 are never charged on
+       it and a mutation of base 60 is seen only by cells far off the path.
+       Right and wrong candidates can tie.
+     - high
+     - Each window is scored over its row 63, so every scored path has
+       charged all 64 pulses. Row 63 (24 cells, A and I, 768 bits) is the exit
+       column and becomes row -1 of the next window, which makes a chain of
+       windows equal to one banded recursion over all rows. The band runs on
+       without a gap between jobs, so the 22 steps that finish row 63 overlap
+       the next job's first rows.
+     - tests/cases chain over three windows; the model's unwindowed
+       cross-check; tile bench jobs back to back; top bench boundary run.
+   * - S2
+     - A stall inside a job lets stage 2 run once more, so one well continues
+       from the other well's state.
+     - high
+     - Every state register belongs to one well and is written only by that
+       well's stage 2. A stall is a cycle without a step and changes nothing.
+     - Tile bench stalls of one and several cycles after each well's step
+       inside a job.
+   * - S3
+     - Uncommitted writes, or writes made after a commit, reach the working
+       tables through a core-reset reload or a late transfer.
+     - medium
+     - A committed set separate from the write set, changed only by an
+       accepted commit or an APB reset. A commit is refused while a transfer
+       is pending or the core is in reset or reloading. Transfers and reloads
+       read only the committed set.
+     - Top bench commit run: half a new set written, core reset alone, old
+       set in use; commit followed at once by more writes.
+   * - S4
+     - An asynchronously asserted reset makes the ready outputs fall inside
+       the receiver's setup window.
+     - medium
+     - Both resets pass through two plain flip-flops, so assertion and release
+       are synchronous and every output changes at its clocked time. The
+       minimum reset lengths include these cycles.
+     - Top bench reset runs at the minimum length; reset paths are timed as
+       ordinary synchronous paths.
+   * - S5
+     - Different job orders on the pulse and candidate links fill the ring
+       with windows that no job can use, and the block hangs.
+     - medium
+     - One job order for both senders, the well in every window header and
+       the pair in every candidate header. A mismatch discards the candidate
+       set and both windows, sends an error word and sets
+       ERRORS.PAIR_MISMATCH, so the ring always drains.
+     - Top bench mismatch run with recovery.
+   * - S6
+     - One anti-diagonal of 48 values does not carry the match and merge
+       predecessors, which lie two and three anti-diagonals back, across a
+       window boundary.
+     - high
+     - Answered by the row cut of S1: the next window reads only row -1.
+     - As for S1.

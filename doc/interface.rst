@@ -1,0 +1,243 @@
+Carnotite-PHMM interface
+========================
+
+The block has one core clock ``clk`` (937.5 MHz) and one APB clock ``apb_clk``
+(200 MHz), asynchronous to each other. The three data links run on ``clk`` and
+use valid/ready handshakes: a beat transfers in a cycle in which valid and
+ready are both high at the rising edge. Valid must not fall, and data must not
+change, while valid is high and ready is low. Ready may change at any edge.
+Every output is driven from a flip-flop, through at most one gate.
+
+Ports
+-----
+
+==================  ====  ======  ========  ====================================================
+port                dir   width   clock     use
+==================  ====  ======  ========  ====================================================
+clk                 in    1                 core clock
+rst_n               in    1       (async)   core reset, active low
+pulse_valid         in    1       clk       pulse link (west)
+pulse_ready         out   1       clk
+pulse_data          in    64      clk
+cand_valid          in    1       clk       candidate link (west)
+cand_ready          out   1       clk
+cand_data           in    64      clk
+score_valid         out   1       clk       score link (east)
+score_ready         in    1       clk
+score_data          out   32      clk
+apb_clk             in    1                 APB clock
+apb_rst_n           in    1       (async)   APB reset, active low
+apb_psel            in    1       apb_clk   APB slave (east), AMBA APB3 without wait states
+apb_penable         in    1       apb_clk
+apb_pwrite          in    1       apb_clk
+apb_paddr           in    12      apb_clk   byte address, bits 1:0 ignored
+apb_pwdata          in    32      apb_clk
+apb_prdata          out   32      apb_clk
+apb_pready          out   1       apb_clk
+apb_pslverr         out   1       apb_clk
+scan_en             in    1       clk       scan shift enable, also the clock gates' test enable
+scan_mode           in    1       static    test mode, bypasses the reset synchronizers
+scan_in             in    16      clk       scan chain inputs
+scan_out            out   16      clk       scan chain outputs
+==================  ====  ======  ========  ====================================================
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+Pulse link
+----------
+
+The DRAM controller sends one window of one well as a header beat followed by
+32 data beats. Data beat ``b`` holds pulse ``2b`` in bits 31:0 and pulse
+``2b+1`` in bits 63:32.
+
+==========  ======================================================
+bits        header beat
+==========  ======================================================
+63:56       marker, 0xA5
+45:40       well, 0 to 41
+others      ignored
+==========  ======================================================
+
+==========  ======================================================
+bits        pulse record
+==========  ======================================================
+1:0         channel (A 0, C 1, G 2, T 3)
+11:2        width, in frames
+21:12       gap before the pulse, in frames
+31:22       amplitude
+==========  ======================================================
+
+Windows must arrive in job order, and within a job the even well's window comes
+first. A beat in the header position whose marker is wrong or whose well is
+above 41 is accepted and dropped, ERRORS.PULSE_HEADER is set, and the next beat
+is again taken as a header. The ring holds 32 windows. When it is full,
+``pulse_ready`` stays low until a job has finished reading its windows.
+
+Candidate link
+--------------
+
+The consensus engine sends one candidate set per job as eight beats: a header,
+three template beats and four descriptor beats.
+
+==========  ======================================================
+bits        header beat
+==========  ======================================================
+63:56       marker, 0x5A
+52:48       well pair ``p``, 0 to 20 (wells 2p and 2p+1)
+44:40       candidate count ``n``, 1 to 16
+32          first window: score from the start column
+others      ignored
+==========  ======================================================
+
+The template beats, taken as one 192-bit word with beat 0 in the low bits, hold
+template base ``t[j]`` at bits ``2(j+13)+1 : 2(j+13)`` for ``j`` from -13 to 75.
+Bits 191:178 are ignored. The descriptor beats, taken as one 256-bit word, hold
+the descriptor of candidate ``c`` at bits ``16c+15 : 16c``.
+
+==========  ======================================================
+bits        descriptor
+==========  ======================================================
+15:14       type: 0 none (the template), 1 substitution,
+            2 insertion, 3 deletion
+13:12       base for substitution and insertion
+5:0         window column ``p``, 0 to 63
+others      ignored
+==========  ======================================================
+
+Candidates ``c >= n`` are not scored. A header with a wrong marker, a pair above
+20 or a count of 0 or above 16 is accepted and dropped, ERRORS.CAND_HEADER is
+set, and the next beat is again taken as a header. The candidate buffer holds
+two sets. When it is full, ``cand_ready`` stays low.
+
+Jobs
+----
+
+Jobs run in the order of the candidate sets. The scheduler takes the oldest
+candidate set, for pair ``p``, and the two oldest windows in the ring. If those
+are the windows of wells ``2p`` and ``2p+1``, in that order, the job runs.
+Otherwise the candidate set and both windows are discarded, one error word is
+sent, and ERRORS.PAIR_MISMATCH is set. Both senders must therefore follow one
+job order, and a mismatch costs only the jobs that it touches.
+
+A job without the first-window flag whose pair has had no entry column written
+since the last core reset is scored from the start column, and
+ERRORS.ENTRY_MISSING is set.
+
+When consecutive jobs are on different pairs and the links keep up, a job takes
+256 cycles. The first job after an idle block, the first job after a commit, and
+the second of two consecutive jobs of one pair take longer: the first two need a
+prefill of 48 cycles, and the last waits until the previous job's winner has
+been written back (about 110 cycles after that job's last pulse).
+
+Score link
+----------
+
+Each job sends one word per present candidate, in rank order (ascending score,
+ties to the lower candidate index), or one error word. The last word of a job
+has bit 29 set.
+
+==========  ======================================================
+bits        score word
+==========  ======================================================
+15:0        score, the sum of both wells' window scores, limited
+            to 65,535 (0 in an error word)
+19:16       candidate index (0 in an error word)
+23:20       rank, 0 for the winner (0 in an error word)
+28:24       well pair
+29          last word of the job
+30          scored from the start column
+31          error: the job was discarded
+==========  ======================================================
+
+When ``score_ready`` stays low, the result stage holds two jobs' scores and
+then the scheduler stalls the tiles.
+
+APB registers
+-------------
+
+APB transfers complete in their access phase (``apb_pready`` is 1 outside reset).
+Reads of an address that is not listed return 0 with ``apb_pslverr`` 1, and
+writes there are ignored with ``apb_pslverr`` 1. The table registers form the
+write set. A write to CTRL.COMMIT copies the write set into the committed set,
+which is what the core uses.
+
+==============  ======  ==========  ================================================
+address         access  reset       register
+==============  ======  ==========  ================================================
+0x000           RO      0x504D0001  ID
+0x004           WO      0           CTRL: bit 0 COMMIT
+0x008           RO      0           STATUS: bit 0 COMMIT_PENDING, bit 1 CORE_READY
+0x00C           RW1C    0           ERRORS: bit 0 PULSE_HEADER, bit 1 CAND_HEADER,
+                                    bit 2 PAIR_MISMATCH, bit 3 ENTRY_MISSING
+0x010           RW      0x01002004  WIDTH: W0 9:0, W1 19:10, W2 29:20
+0x014           RW      0x0C819032  AMPLITUDE: A0 9:0, A1 19:10, A2 29:20
+0x018           RW      0x00100040  GAP_STICK: G0 9:0, STICK 23:16
+0x040-0x04C     RW      see below   MATCH[16], entry 4w+b in byte b of word w
+0x050-0x05C     RW      see below   MISMATCH[16]
+0x060-0x06C     RW      see below   INSERT[16]
+0x070-0x07C     RW      see below   MERGE[16]
+0x100-0x17C     RW      see below   transition costs, two words per context x:
+                                    0x100+8x holds TM 7:0, TIO 15:8, TIE 23:16,
+                                    TDO 31:24; 0x104+8x holds TDE 7:0, TG 15:8
+==============  ======  ==========  ================================================
+
+Bits that a register does not list read 0. The reset values of the tables are
+MATCH 6, MISMATCH 48, INSERT 40, MERGE 24 in every entry, and TM 2, TIO 30, TIE
+10, TDO 36, TDE 12, TG 20 in every context.
+
+Commit
+~~~~~~
+
+A write of 1 to CTRL.COMMIT is accepted when STATUS.COMMIT_PENDING is 0 and
+STATUS.CORE_READY is 1. It copies the write set into the committed set in the
+same cycle and sets COMMIT_PENDING. Otherwise the write ends with
+``apb_pslverr`` 1 and changes nothing. The committed set changes only on an
+accepted commit or an APB reset, so a transfer into the core never sees it
+change.
+
+The core takes the committed set at its next job boundary. Every job whose
+first step was issued before that boundary uses the old tables in full, and
+every later job the new ones. COMMIT_PENDING clears once the core has the new
+set. APB writes to the write set may continue at any time, and reads return the
+write set.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* A commit and an APB write in the same transfer cannot happen, because APB
+  carries one transfer at a time. A write after a commit changes only the write
+  set.
+* A commit while a transfer is pending, or while the core is in reset or
+  reloading, is refused with ``apb_pslverr``.
+* A pulse-ring read and a window write on one SRAM in one cycle: the read goes
+  first and the link waits one cycle. The order is not visible at the ports.
+* An entry-column prefetch and a write-back of the same pair: the prefetch waits
+  for the write-back.
+
+Resets
+------
+
+Both resets are synchronized at assertion and release, two ``clk`` or
+``apb_clk`` cycles after the pin changes.
+
+==========================  ============================  ============================
+                            core reset (rst_n low)        APB reset (apb_rst_n low)
+==========================  ============================  ============================
+minimum length              16 clk cycles                 8 apb_clk cycles
+pulse_ready, cand_ready     0 from the second edge, until 0 only if the core is in
+                            the reload has ended          reset or reloading
+score_valid                 0, words in flight are lost   unaffected
+apb_pready                  unaffected, accesses          0, until two apb_clk
+                            complete against the write    edges after release
+                            set
+write and committed sets    kept                          reset values
+STATUS.CORE_READY           0 until the reload has ended  follows the core
+ERRORS                      kept                          cleared
+pulse ring, candidates,     emptied, entry-valid bits     kept
+band, entry-valid bits      cleared
+==========================  ============================  ============================
+
+After a core reset the core reloads its working tables from the committed set,
+which takes at most 64 ``clk`` cycles, and then raises ``pulse_ready`` and
+``cand_ready``. After an APB reset the core applies the reset values at its next
+job boundary, as for a commit.
