@@ -149,8 +149,9 @@ bits        score word
 31          error: the job was discarded
 ==========  ======================================================
 
-When ``score_ready`` stays low, the result stage holds two jobs' scores and
-then the scheduler stalls the tiles.
+An error word carries the candidate set's pair, bit 29 and bit 31, and 0 in
+every other field. When ``score_ready`` stays low, the result stage holds the
+scores of three jobs, and then the scheduler stalls the tiles.
 
 APB registers
 -------------

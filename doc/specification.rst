@@ -332,13 +332,15 @@ scan_in            in    4      scan chain inputs
 scan_out           out   4      scan chain outputs
 =================  ====  =====  ==================================================
 
-Every input is registered at the pins before use and every output leaves a
-flip-flop. A read-back request for this tile in the pin register gives its beat
+Every input but ``scan_en`` is registered at the pins before use, and every
+output leaves a flip-flop. ``scan_en`` goes straight to the scan flops and the
+clock gates' test pins, because shift must not wait for a register. A read-back request for this tile in the pin register gives its beat
 on ``rt_column`` in the next cycle. Beat ``b`` holds well ``floor(b/12)``, slots
 ``2m`` and ``2m+1`` with ``m = b mod 12``: A and I of slot ``2m`` in bits 31:0
 and of slot ``2m+1`` in bits 63:32, A in the low half of each. ``rt_score_valid``
 follows at most eight cycles after the record of well B's step 149 leaves the
-pin register. The spine adds two register stages on the way out and two on the
+pin register, and the exit slots are final by then, so read-back starts after
+it. Beats 24 to 31 are not used. The spine adds two register stages on the way out and two on the
 way back, so a read-back beat requested in the scheduler's output register
 reaches the entry-column unit five cycles later.
 
