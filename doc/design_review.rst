@@ -175,3 +175,110 @@ Second round
      - high
      - Answered by the row cut of S1: the next window reads only row -1.
      - As for S1.
+
+Review of the specification
+---------------------------
+
+The specification that answers the second round changed the architecture (the
+row-seeded window and the continuous band), so it was reviewed the same way by
+a reviewer who had no part in it and read only the requirements and the
+specification. The reviewer stepped a model of the band over four jobs and
+compared all 6,144 cells with a direct banded recursion (all equal, no cell
+reading another job's row), and checked the chain of windows against one
+recursion. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covering test or run
+   * - V1
+     - One lost window header misaligns job matching for good: every later
+       job meets the wrong windows and is discarded. A data beat can also pass
+       for a header.
+     - high
+     - An 8-bit job tag in both headers, other header bits must be 0, and the
+       older side alone is discarded, so the streams realign.
+     - Top bench malformed-header run with recovery.
+   * - V2
+     - A synchronous reset cannot reach registers behind clock gates whose
+       enables are off in reset, so valid bits stay unknown after power-up.
+     - high
+     - Every gate that holds a control bit is enabled by reset too (the
+       tile's row records already were).
+     - The four-state reset simulation; gate-level runs from random starts.
+   * - V3
+     - If stage 2 were gated from the pin register, a stall right after a step
+       would stop that step's stage 2.
+     - medium
+     - Stage 2 is gated by the stage-1 valid bit one cycle behind, as built.
+     - Tile bench stall runs; top bench last job before a gap.
+   * - V4
+     - Read literally, the same-pair stall rule freezes the first job's last
+       rows, so its write-back never comes.
+     - medium
+     - A job without its entry column is not ready, so the previous job
+       finishes with empty rows first.
+     - Top bench P, P run.
+   * - V5
+     - After a discarded job, the pair's next job uses an older window's exit
+       column without a flag.
+     - medium
+     - A discarded job clears its pair's entry-valid bit, and the interlock
+       waits for every earlier job of the pair.
+     - Top bench mismatch run.
+   * - V6
+     - An APB reset during the core's copy of the committed set gives a job a
+       mix of committed and reset tables.
+     - medium
+     - Open: listed in signoff/pending. The APB reset is meant for the whole
+       chip's configuration, but nothing stops it during a copy.
+     - Top bench APB reset run covers only resets outside a copy.
+   * - V7
+     - A commit can be accepted in the first APB cycles of a core reset.
+     - medium
+     - Specified: the reload after the reset takes the new set.
+     - Top bench core reset in each cycle of a commit.
+   * - V8
+     - The ``apb_clk`` flops had no scan ports.
+     - medium
+     - They end one chain behind a lockup latch.
+     - Scan shift simulation through every chain.
+   * - V9
+     - Same-pair jobs and commits exceed 256 + 12 cycles.
+     - medium
+     - No fix: the same-pair job needs the previous winner's exit column, and
+       a commit drains the band so that no job mixes tables. The workload
+       keeps consecutive jobs on different pairs, and commits are
+       configuration events, not window changes.
+     - Workload run reports window_cycles.
+   * - V10
+     - The tile size of 98 by 82 um did not fit the top outline.
+     - low
+     - The top outline is set from the tile's size.
+     - Floorplan check in CI.
+   * - V11
+     - The chain claim fails once the single recursion saturates.
+     - low
+     - Bounded to values below the limit.
+     - Model cross-check.
+   * - V12
+     - Outcomes missing for W1C against a new error, reads of CTRL and writes
+       to read-only registers.
+     - low
+     - Specified in the interface document.
+     - Top bench APB checks.
+   * - V13
+     - ``score_valid`` falls in a core reset while ``score_ready`` is low.
+     - low
+     - Stated as the one exception to the handshake rule.
+     - Top bench core reset run.
+   * - V14
+     - No window was given for loading the next job's descriptors.
+     - low
+     - Job ``n``'s steps 22 to 103.
+     - Tile bench back-to-back runs.

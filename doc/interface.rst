@@ -55,7 +55,8 @@ bits        header beat
 ==========  ======================================================
 63:56       marker, 0xA5
 45:40       well, 0 to 41
-others      ignored
+39:32       job tag
+others      0
 ==========  ======================================================
 
 ==========  ======================================================
@@ -68,9 +69,9 @@ bits        pulse record
 ==========  ======================================================
 
 Windows must arrive in job order, and within a job the even well's window comes
-first. A beat in the header position whose marker is wrong or whose well is
-above 41 is accepted and dropped, ERRORS.PULSE_HEADER is set, and the next beat
-is again taken as a header. The ring holds 32 windows. When it is full,
+first. A beat in the header position whose marker is wrong, whose well is above
+41 or whose other bits are not 0 is accepted and dropped, ERRORS.PULSE_HEADER
+is set, and the next beat is again taken as a header. The ring holds 32 windows. When it is full,
 ``pulse_ready`` stays low until a job has finished reading its windows.
 
 Candidate link
@@ -85,8 +86,9 @@ bits        header beat
 63:56       marker, 0x5A
 52:48       well pair ``p``, 0 to 20 (wells 2p and 2p+1)
 44:40       candidate count ``n``, 1 to 16
-32          first window: score from the start column
-others      ignored
+39:32       job tag
+24          first window: score from the start column
+others      0
 ==========  ======================================================
 
 The template beats, taken as one 192-bit word with beat 0 in the low bits, hold
@@ -105,23 +107,40 @@ others      ignored
 ==========  ======================================================
 
 Candidates ``c >= n`` are not scored. A header with a wrong marker, a pair above
-20 or a count of 0 or above 16 is accepted and dropped, ERRORS.CAND_HEADER is
+20, a count of 0 or above 16, or other bits that are not 0 is accepted and
+dropped, ERRORS.CAND_HEADER is
 set, and the next beat is again taken as a header. The candidate buffer holds
 two sets. When it is full, ``cand_ready`` stays low.
 
 Jobs
 ----
 
-Jobs run in the order of the candidate sets. The scheduler takes the oldest
-candidate set, for pair ``p``, and the two oldest windows in the ring. If those
-are the windows of wells ``2p`` and ``2p+1``, in that order, the job runs.
-Otherwise the candidate set and both windows are discarded, one error word is
-sent, and ERRORS.PAIR_MISMATCH is set. Both senders must therefore follow one
-job order, and a mismatch costs only the jobs that it touches.
+Both senders number the jobs with the same 8-bit job tag, which counts up by
+one for each job and wraps from 255 to 0. Jobs run in the order of the
+candidate sets. The scheduler compares the oldest candidate set (tag ``T``,
+pair ``p``) with the oldest window in the ring (tag ``U``):
+
+* ``U = T``: if the two oldest windows both have tag ``T`` and are the windows
+  of wells ``2p`` and ``2p+1``, in that order, the job runs. Otherwise the
+  candidate set and every window with tag ``T`` at the head of the ring are
+  discarded.
+* ``U - T`` modulo 256 between 1 and 127: the candidate set is older than any
+  window in the ring, so its windows were lost, and the candidate set alone is
+  discarded.
+* ``U - T`` modulo 256 between 128 and 255: the window is older than the
+  candidate set, and the window alone is discarded.
+
+Each discarded candidate set sends one error word, and every discard sets
+ERRORS.PAIR_MISMATCH. A lost or damaged header therefore costs only the job
+that it belongs to, and the two streams realign by themselves. A discarded job
+also clears its pair's entry-valid bit, because the pair's next window no
+longer follows a scored one.
 
 A job without the first-window flag whose pair has had no entry column written
-since the last core reset is scored from the start column, and
-ERRORS.ENTRY_MISSING is set.
+since the last core reset, or since its last discarded job, is scored from the
+start column, and ERRORS.ENTRY_MISSING is set. A job whose entry column is not
+ready counts as not ready, so the job before it always finishes with empty rows
+first.
 
 When consecutive jobs are on different pairs and the links keep up, a job takes
 256 cycles. The first job after an idle block, the first job after a commit, and
@@ -150,7 +169,9 @@ bits        score word
 ==========  ======================================================
 
 An error word carries the candidate set's pair, bit 29 and bit 31, and 0 in
-every other field. When ``score_ready`` stays low, the result stage holds the
+every other field. A core reset is the one exception to the handshake rule:
+``score_valid`` falls with it even while ``score_ready`` is low, and the words
+in flight are lost. When ``score_ready`` stays low, the result stage holds the
 scores of three jobs, and then the scheduler stalls the tiles.
 
 APB registers
@@ -182,7 +203,10 @@ address         access  reset       register
                                     TDO 31:24; 0x104+8x holds TDE 7:0, TG 15:8
 ==============  ======  ==========  ================================================
 
-Bits that a register does not list read 0. The reset values of the tables are
+Bits that a register does not list read 0. Writes to ID and STATUS are
+ignored without an error, CTRL reads 0, and a CTRL write with bit 0 at 0 does
+nothing. When a write of 1 to an ERRORS bit meets a new error of that kind in
+the same cycle, the bit stays set. The reset values of the tables are
 MATCH 6, MISMATCH 48, INSERT 40, MERGE 24 in every entry, and TM 2, TIO 30, TIE
 10, TDO 36, TDE 12, TG 20 in every context.
 
@@ -190,7 +214,10 @@ Commit
 ~~~~~~
 
 A write of 1 to CTRL.COMMIT is accepted when STATUS.COMMIT_PENDING is 0 and
-STATUS.CORE_READY is 1. It copies the write set into the committed set in the
+STATUS.CORE_READY reads 1. CORE_READY reaches the APB side through a
+two-flop synchronizer, so it falls up to about three ``apb_clk`` cycles after
+``rst_n``. A commit accepted in that time is safe: the committed set changes
+while the core is in reset, and the reload after the reset takes the new set. It copies the write set into the committed set in the
 same cycle and sets COMMIT_PENDING. Otherwise the write ends with
 ``apb_pslverr`` 1 and changes nothing. The committed set changes only on an
 accepted commit or an APB reset, so a transfer into the core never sees it

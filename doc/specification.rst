@@ -118,7 +118,8 @@ The exit column of a well is row 63 of the band: slot ``s`` (0 to 23) holds
 window is row -1 of the next, so slot ``s`` becomes entry column ``s-13``.
 Because windows are aligned at 64 rows and 64 columns, a chain of windows
 computes exactly the banded recursion over all their rows at once, less the
-constants removed by renormalization. ``tests/cases`` holds such a chain.
+constants removed by renormalization, as long as the single recursion stays
+below the limit of 65,535. ``tests/cases`` holds such a chain.
 
 Entry column and start column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,13 +264,17 @@ cannot be issued, and also
 * when the result stage has no room for another job's scores,
 * for the second of two consecutive jobs of one pair, until the first one's
   write-back has ended, because its entry column is the first one's winning
-  exit column (the one case outside the 268-cycle figure),
+  exit column (the one case outside the 268-cycle figure). Such a job is not
+  ready, so the first job finishes its last 22 steps with empty rows before
+  the band waits,
 * for a commit: the band is drained, the tile tables and the pulse-cost tables
   are rewritten, and the next job starts with its own prefill.
 
 A job's entry columns are read from the entry SRAMs during the previous job,
-after any write-back of that pair has finished, so renormalization costs no
-step.
+after the write-back of every earlier job of that pair has finished, so
+renormalization costs no step. The descriptors of job ``n+1`` are sent in job
+``n``'s steps 22 to 103, after the last column of job ``n-1``, which uses the
+same descriptor register, and before the first column of job ``n+1``.
 
 Broadcast records
 ~~~~~~~~~~~~~~~~~
@@ -409,10 +414,11 @@ pins out on M6.
 Top
 ~~~
 
-The top is a rectangle of about 800 by 225 um. A horizontal spine about 60 um
+The top is a rectangle of about 840 by 240 um, set from the tile's size. A horizontal spine about 60 um
 tall runs through the middle, with eight tiles above and eight below. With
-tiles of about 95 um and channels of 6 um, a row is ``8*95 + 7*6 = 802`` um
-wide, and the height is ``2*79 + 60`` plus margins. The south row is placed R0
+tiles of 98 by 82 um and channels of 6 um, a row is ``8*98 + 7*6 = 826`` um
+wide, and the height is ``2*82 + 60 = 224`` um, plus margins for the pins and
+the power ring. The south row is placed R0
 and the north row MX, so every tile's pins face the spine.
 
 Along the spine from west to east lie the pulse and candidate link registers,
@@ -426,7 +432,7 @@ buffers on every input.
 The pulse and candidate links enter the west edge, and the score link and APB
 the east edge. ``clk``, ``rst_n`` and the scan ports enter at the middle of the
 south edge and reach the spine on M7 over the tiles, so the clock root is at
-the centre and the longest trunk is about 510 um. The top routes signals on M1
+the centre and the longest trunk is about 530 um. The top routes signals on M1
 to M7 and its grid on M8 and M9, with M7 vias down to the tiles' M6 straps.
 
 Clocking and power
@@ -464,5 +470,6 @@ The resets are synchronous behind their synchronizers, because ASAP7's scan
 flops have no reset pin, and ``scan_mode`` bypasses the synchronizers in test.
 The clock gates take ``scan_en`` as their test enable. Each tile has four
 chains. At the top each of the sixteen chains passes through four tile chains
-and a share of the top's flops. The ``apb_clk`` flops form chains of their own,
-and no chain ends on a synchronizer's first stage.
+and a share of the top's flops. The ``apb_clk`` flops sit at the end of one of
+the sixteen chains behind a lockup latch, both clocks run in phase at 100 MHz in
+shift, and no chain ends on a synchronizer's first stage.
