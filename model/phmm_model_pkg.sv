@@ -30,6 +30,9 @@
 //   score_long(windows, rows, bases, transitions, entry, boundary)   unwindowed band
 //   check_chain(windows, rows, bases, transitions, entry)    long band against chained windows
 //   compare_chain(windows, window_rows, long_rows, bases, transitions, entry)   the same, rows per side
+//
+// Every function carries a no_inline_task pragma. Without it Verilator copies and unrolls
+// each function at every call site, and a testbench grows past what its compiler can build.
 package phmm_model_pkg;
 
   localparam int INF = 65535;
