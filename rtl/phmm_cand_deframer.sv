@@ -1,0 +1,116 @@
+// Candidate link deframer. A set is a header, three template beats and four
+// descriptor beats, assembled in place and held until set_ready takes it.
+// A header with a wrong marker, a pair above 20 or a count outside 1 to 16
+// is taken and dropped with a header_error pulse.
+module phmm_cand_deframer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [63:0]  in_data,
+
+  output logic         set_valid,
+  input  logic         set_ready,
+  output logic [4:0]   set_pair,
+  output logic [4:0]   set_count,
+  output logic         set_first,
+  output logic [177:0] set_template,
+  output logic [255:0] set_desc,
+
+  output logic         header_error
+);
+
+  localparam logic [7:0] MARKER = 8'h5A;
+  localparam logic [4:0] LAST_PAIR = 5'd20;
+  localparam logic [4:0] MOST_CANDIDATES = 5'd16;
+
+  logic          set_valid_q;
+  logic [2:0]    beat_q;
+  logic [4:0]    pair_q;
+  logic [4:0]    count_q;
+  logic          first_q;
+  logic [177:0]  template_q;
+  logic [255:0]  desc_q;
+  logic          header_error_q;
+
+  logic          in_fire;
+  logic          header_good;
+  logic          header_bad;
+
+  assign header_good = (in_data[63:56] == MARKER)
+                       && (in_data[52:48] <= LAST_PAIR)
+                       && (in_data[44:40] != 5'd0)
+                       && (in_data[44:40] <= MOST_CANDIDATES);
+  assign header_bad = (beat_q == 3'd0) & ~header_good;
+
+  // The link is held while a finished set waits.
+  assign in_ready = ~set_valid_q;
+  assign in_fire = in_valid & ~set_valid_q;
+
+  // beat counter and set hand-over
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_q <= '0;
+      set_valid_q <= 1'b0;
+    end else begin
+      if (in_fire & ~header_bad) begin
+        beat_q <= beat_q + 3'd1;
+      end
+      if (in_fire & (beat_q == 3'd7)) begin
+        set_valid_q <= 1'b1;
+      end else if (set_ready) begin
+        set_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // header fields
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_q <= '0;
+      count_q <= '0;
+      first_q <= 1'b0;
+    end else if (in_fire & (beat_q == 3'd0) & header_good) begin
+      pair_q <= in_data[52:48];
+      count_q <= in_data[44:40];
+      first_q <= in_data[32];
+    end
+  end
+
+  // Template and descriptor words, first beat lowest. Template bits 191:178
+  // carry nothing and are not kept.
+  // A word is written in every cycle that its beat is due, so that in_valid
+  // only moves the beat counter. The last write is the beat itself.
+  always_ff @(posedge clk) begin
+    if (~set_valid_q) begin
+      case (beat_q)
+        3'd1: template_q[63:0] <= in_data;
+        3'd2: template_q[127:64] <= in_data;
+        3'd3: template_q[177:128] <= in_data[49:0];
+        3'd4: desc_q[63:0] <= in_data;
+        3'd5: desc_q[127:64] <= in_data;
+        3'd6: desc_q[191:128] <= in_data;
+        3'd7: desc_q[255:192] <= in_data;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_error_q <= 1'b0;
+    end else begin
+      header_error_q <= in_fire & header_bad;
+    end
+  end
+
+  assign set_valid = set_valid_q;
+  assign set_pair = pair_q;
+  assign set_count = count_q;
+  assign set_first = first_q;
+  assign set_template = template_q;
+  assign set_desc = desc_q;
+  assign header_error = header_error_q;
+
+endmodule
