@@ -1,0 +1,38 @@
+# Timing summary of a stage
+
+proc report_stage_timing {stage {path_count 10}} {
+  set reports $::env(BUILD_DIR)/reports
+  file mkdir $reports
+  set summary $reports/$stage.timing.rpt
+
+  report_worst_slack -max -digits 1 > $reports/$stage.wns.rpt
+  report_tns -max -digits 1 > $reports/$stage.tns.rpt
+  report_worst_slack -min -digits 1 > $reports/$stage.whs.rpt
+  report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 \
+    > $reports/$stage.paths.rpt
+
+  set rows {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $path_count -sort_by_slack] {
+    lappend rows [list [get_property $end slack] \
+                    [get_full_name [get_property $end startpoint]] \
+                    [get_full_name [get_property $end endpoint]]]
+  }
+  set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$path_count - 1}]]
+
+  set channel [open $summary w]
+  foreach file [list $reports/$stage.wns.rpt $reports/$stage.tns.rpt $reports/$stage.whs.rpt] {
+    set in [open $file]
+    puts -nonewline $channel [read $in]
+    close $in
+  }
+  puts $channel ""
+  puts $channel [format "%10s  %-60s  %s" "slack (ps)" startpoint endpoint]
+  foreach row $rows {
+    puts $channel [format "%10.1f  %-60s  %s" {*}$row]
+  }
+  close $channel
+
+  set in [open $summary]
+  puts [read $in]
+  close $in
+}

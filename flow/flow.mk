@@ -1,0 +1,112 @@
+# Layout stages of both levels: make floorplan|place|picture BLOCK=phmm_tile|phmm_top
+# Included by the root Makefile after tools/tools.mk, whose LAYPNR_RUN runs
+# the layout scripts.
+
+ifeq ($(LAYPNR_RUN),)
+$(error LAYPNR_RUN is not set: include tools/tools.mk before flow/flow.mk)
+endif
+
+OPENROAD ?= openroad
+PICTURE_TIMEOUT ?= 600
+PICTURE_WIDTH_phmm_tile ?= 2000
+# The top is 836 um wide: at this width a row of cells is still a pixel tall.
+PICTURE_WIDTH_phmm_top ?= 7000
+CHECK_TIMEOUT ?= 900
+
+LAYOUT_DIR = $(BUILD)/$(BLOCK)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_COMMON = $(wildcard flow/common/*.tcl)
+FLOW_SETTINGS = $(FLOW_COMMON) flow/$(BLOCK)/setup.tcl
+
+# views of the placed tile that the top reads
+TILE_LEF = $(TILE_VIEWS)/phmm_tile.lef
+TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/phmm_tile_$(corner).lib)
+TOP_INPUTS_phmm_top = $(TILE_LEF) $(TILE_SLOW_LIB)
+
+# what the root Makefile reads
+PLACED_NETLIST = $(LAYOUT_DIR)/place.v
+PLACED_DEF_phmm_tile = $(BUILD)/phmm_tile/place.def
+PLACED_DEF_phmm_top = $(BUILD)/phmm_top/place.def
+
+# The layout reads the functional SDC with scan_en free (and scan_mode at the
+# top), so that placement and repair also see the shift paths.
+LAYOUT_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SYNTH_SDC) PHMM_SCAN_FREE=1 \
+  TILE_VIEWS=$(TILE_VIEWS)
+
+# Runs one stage script; its log stays in the block's logs folder.
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) $(LAYPNR_RUN) flow/$(BLOCK)/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(BLOCK) $(1): failed, log in $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
+	@grep -h "^pins:\|^spine \|^rows:\|^endpoints:\|^scan\|^clock gates:\|utilization\|^supply pins:\|^macros:\|^worst slack\|^tns" \
+	  $(LAYOUT_DIR)/logs/$(1).log || true
+endef
+
+.PHONY: floorplan place picture views check-floorplan check-floorplan-bad cts eco
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place: $(LAYOUT_DIR)/place.odb
+picture: $(LAYOUT_DIR)/floorplan.png $(LAYOUT_DIR)/place.png
+cts eco:
+	$(LAYOUT_ENV) $(LAYPNR_RUN) flow/$(BLOCK)/$@.tcl
+
+$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) constraints/phmm_common.sdc $(FLOW_SETTINGS) \
+    flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pin_order.tcl $(TOP_INPUTS_$(BLOCK))
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb flow/$(BLOCK)/place.tcl flow/$(BLOCK)/scan.tcl
+	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.v: $(LAYOUT_DIR)/floorplan.odb
+$(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/place.odb
+
+# pictures
+PICTURE_LEFS_phmm_top = $(abspath $(TILE_LEF)) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+PICTURE_HIGHLIGHT_phmm_tile = ICG* DLL*
+PICTURE_HIGHLIGHT_phmm_top = ICG* DLL*
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_LEFS="$(PICTURE_LEFS_$(BLOCK))" PICTURE_HIGHLIGHT="$(PICTURE_HIGHLIGHT_$(BLOCK))" \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH_$(BLOCK)) QT_QPA_PLATFORM=offscreen \
+	  timeout $(PICTURE_TIMEOUT) $(OPENROAD) -no_init -gui flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_$*.log; exit 1; }
+	@test -s $@ || { echo "no picture written: $@"; exit 1; }
+
+# views of the placed tile, one session a corner, from the SDC without a driving cell
+views: $(TILE_LEF) $(TILE_LIBS)
+
+$(TILE_LEF): $(BUILD)/phmm_tile/place.odb flow/phmm_tile/abstract.tcl
+	@mkdir -p $(TILE_VIEWS) $(BUILD)/phmm_tile/logs
+	$(MAKE) --no-print-directory BLOCK=phmm_tile abstract-lef
+
+$(TILE_VIEWS)/phmm_tile_%.lib: $(BUILD)/phmm_tile/place.odb flow/phmm_tile/abstract.tcl
+	@mkdir -p $(TILE_VIEWS) $(BUILD)/phmm_tile/logs
+	$(MAKE) --no-print-directory BLOCK=phmm_tile VIEW_CORNER=$* abstract-lib
+
+.PHONY: abstract-lef abstract-lib
+abstract-lef:
+	$(LAYOUT_ENV) VIEW_CORNER=none $(LAYPNR_RUN) flow/phmm_tile/abstract.tcl \
+	  > $(LAYOUT_DIR)/logs/abstract_lef.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/abstract_lef.log; exit 1; }
+abstract-lib:
+	$(LAYOUT_ENV) VIEW_CORNER=$(VIEW_CORNER) PHMM_TIMING_VIEWS=1 $(LAYPNR_RUN) flow/phmm_tile/abstract.tcl \
+	  > $(LAYOUT_DIR)/logs/abstract_$(VIEW_CORNER).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/abstract_$(VIEW_CORNER).log; exit 1; }
+
+# floorplan and scan check on the placed layout
+CHECK_LEFS_phmm_top = $(PICTURE_LEFS_phmm_top)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) CHECK_LEFS="$(CHECK_LEFS_$(BLOCK))"
+
+check-floorplan: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_SIZE_DEF=$(LAYOUT_DIR)/floorplan.def \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The bad case must fail the check: this target passes only if the check runs
+# and finds faults (exit 1), not if it passes or cannot run.
+check-floorplan-bad:
+	@$(CHECK_ENV) CHECK_BLOCK=phmm_tile CHECK_DEF=tests/cases/floorplan_bad/phmm_tile.def \
+	  CHECK_SIZE_DEF=tests/cases/floorplan_bad/phmm_tile.def \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "check_floorplan failed the bad case, as it must"; \
+	  else echo "check_floorplan ended with $$status on the bad case, where it must fail with 1"; exit 1; fi

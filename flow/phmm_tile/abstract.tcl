@@ -1,0 +1,27 @@
+# phmm_tile views for the top: the abstract LEF, or the timing view of one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set views $::env(TILE_VIEWS)
+file mkdir $views
+set view_corner $::env(VIEW_CORNER)
+
+if {$view_corner eq "none"} {
+  read_platform $corner $macro_names
+  load_stage place
+  write_abstract_lef -bloat_occupied_layers $views/phmm_tile.lef
+  exit
+}
+
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output. The SDC is read without its driving cell (the
+# environment sets PHMM_TIMING_VIEWS), which the view would else count into
+# every arc.
+set liberty_corner [dict get {slow SS typical TT fast FF} $view_corner]
+read_platform $liberty_corner $macro_names
+load_stage place
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+write_timing_model -library_name phmm_tile_$view_corner -cell_name phmm_tile $views/phmm_tile_$view_corner.lib

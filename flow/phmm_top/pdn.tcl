@@ -1,0 +1,50 @@
+# phmm_top power grid: rails and M5 to M6 straps in the spine, M7 over the tiles, M8 and M9 on top
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis, so
+# they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# straps
+# M7 straps run the whole height, over the tiles, where they meet the tiles'
+# M6 pin straps. They take 0.544 of every 20 um of M7, which leaves that
+# layer to the clock, reset and scan wires that cross the tiles. M8 ties them
+# in the spine, and M9 carries the supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 20.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays above M6 break the cut spacing rules of the kit, so the
+# cuts get an explicit pitch (V6 and V8).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells phmm_tile
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# memories
+# The SRAMs' supply pins are M4 straps across each macro, which the spine's
+# M5 straps cross.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} -halo 2.0
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $::env(BUILD_DIR)/reports/grid_$net.rpt
+}

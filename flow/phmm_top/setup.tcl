@@ -1,0 +1,117 @@
+# phmm_top layout settings
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+foreach library {platform checks pins scan timing} {
+  source $flow_dir/common/$library.tcl
+}
+set block_dir $flow_dir/phmm_top
+
+# views
+set corner SS
+set macro_names {fakeram_256x64 fakeram7_64x256}
+set tile_views $::env(TILE_VIEWS)
+set tile_lef $tile_views/phmm_tile.lef
+set tile_lib [dict get {SS slow TT typical FF fast} $corner]
+set tile_lib $tile_views/phmm_tile_$tile_lib.lib
+
+# outline
+# Tiles are placed on a 0.144 um step, the common pitch of M3 (0.036) and M5
+# (0.048), so their pins stay on the top's tracks. The placed tile is 98.496 by
+# 82.08 um (684 steps wide). Columns stand 104.544 um apart (6.048 um
+# channels) with 3.024 um at the west and east edges: 836.352 um wide. Rows
+# are 82.08 um tall with 2.16 um at the north and south edges and a spine of
+# 223 rows (60.21 um) between them: 228.69 um tall.
+set tile_master phmm_tile
+set tile_columns 8
+set tile_width 98.496
+set tile_height 82.08
+set tile_channel 6.048
+set edge_x 3.024
+set edge_y 2.16
+set spine_height 60.21
+set die_width [expr {2 * $edge_x + $tile_columns * $tile_width + ($tile_columns - 1) * $tile_channel}]
+set die_height [expr {2 * $edge_y + 2 * $tile_height + $spine_height}]
+set spine_bottom [expr {$edge_y + $tile_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set max_channel 10.0
+
+# Rows fill the spine only, 1.08 um (4 rows) clear of the tiles' pin edges.
+set row_gap 1.08
+set core_x 0.216
+
+# memories
+# The pulse SRAMs stand in two facing pairs between spine groups 0 and 1, pins
+# toward a 12 um channel of ring logic and hold buffers. The entry SRAMs face
+# each other across the spine centre, 20 um apart. Both sit mid-spine, which
+# leaves 9 um (pulse) and 6.7 um (entry) above and below for the tile buses.
+set macro_halo 2.0
+set macro_orientations {
+  *u_pulse_ram_0*  MY
+  *u_pulse_ram_1*  R0
+  *u_pulse_ram_2*  MY
+  *u_pulse_ram_3*  R0
+  *u_entry_ram_0*  MY
+  *u_entry_ram_1*  R0
+  u_tile_[0-7]     R0
+  u_tile_*         MX
+}
+set pulse_left 140.0
+set pulse_pair_channel 12.0
+set pulse_pair_gap 8.0
+set entry_channel 20.0
+
+# spine groups and sections
+# Group g is fenced over the channel between tile columns 2g and 2g+1, 30 um
+# wide over the spine rows. The units are fenced into the five sections
+# between and beside the groups, west to east: links and candidate buffer,
+# pulse ring and pulse-cost stage, scheduler with the entry column and the
+# spine centre, result stage, score link and APB. Unfenced, the placer spread
+# the result stage over 500 um of spine, after the tile pins. The committed
+# configuration sets are apb_clk registers that the core reads within one clk
+# period, so they stand beside their readers (pulse-cost stage, scheduler) and
+# the APB's 5 ns period covers the way from the east edge.
+set group_width 30.0
+set region_type EXCLUSIVE
+# Fences close their area to every other cell, so the sections leave 30 rows
+# (8.1 um) free at each tile edge for the tiles' own glue, the scan buffers
+# and the buffers that repair adds.
+set section_margin 8.1
+set spine_sections {
+  {u_pulse_link.* u_cand_link.* u_pulse_deframer.* u_cand_deframer.* u_cand_buffer.*}
+  {u_pulse_ring.* u_pulse_cost.* u_apb.u_registers.commit_pulse_q*}
+  {u_scheduler.* u_entry.* u_spine.* u_clock_reset.* u_apb.u_registers.commit_trans_q*}
+  {u_result.*}
+  {u_score_link.* u_apb.*}
+}
+
+# pins
+set pin_length 0.2
+set west_layers {M4 M6}
+set east_layers {M4 M6}
+set south_layers {M7}
+set south_pin_pitch 0.128
+
+# routing
+set signal_layers M2-M7
+set clock_layers M2-M7
+set max_signal_layer M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+# The reset synchronizers (u_clock_reset holds the two phmm_reset_sync
+# instances and nothing else) stay out of the chains.
+set scan_exclude {u_clock_reset.*}
+set scan_chains 16
+set scan_main_clock clk
+set scan_side_chains 4
+set scan_lanes 2
+set scan_lockup DLLx1_ASAP7_75t_R
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.55
+set place_seed 1
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
