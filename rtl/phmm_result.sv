@@ -1,6 +1,6 @@
 // Result stage: candidate scores, winner and ranked score words. Every pushed
 // job takes a slot, and a scored job's slot receives the sixteen candidate
-// sums at the next score_valid. One pipelined 16-way minimum serves both the
+// sums at the next score_valid. One two-cycle 16-way minimum serves both the
 // winner, which is found first for every new slot, and the ranking, which
 // selects the remaining candidates of the oldest slot one by one into the
 // score word register.
@@ -119,6 +119,8 @@ module phmm_result
     logic [3:0]       index;
   } candidate_t;
 
+  localparam int CANDIDATE_W = 1 + SCORE_W + 4;
+
   function automatic candidate_t lower(candidate_t left, candidate_t right);
     return ({right.masked, right.score} < {left.masked, left.score}) ? right : left;
   endfunction
@@ -197,18 +199,46 @@ module phmm_result
     stage_best <= level_1;
   end
 
-  // second half: three levels
-  candidate_t [3:0] level_2;
-  candidate_t [1:0] level_3;
-  candidate_t       best;
+  // second half: all pairs, then a one-hot pick
+  // Three more tree levels are too slow for the clock, so the eight entries are
+  // compared pairwise at once. Entry k wins when it is strictly below every
+  // lower entry and not above any higher one, which keeps the tree's rule
+  // that ties go to the lower candidate index.
+  logic [7:0][7:0] overtakes;
+  logic [7:0]      pick;
+  candidate_t      best;
 
-  for (genvar n = 0; n < 4; n++) begin : g_level_2
-    assign level_2[n] = lower(stage_best[2 * n], stage_best[2 * n + 1]);
+  for (genvar low = 0; low < 8; low++) begin : g_low
+    for (genvar high = 0; high < 8; high++) begin : g_high
+      if (high > low) begin : g_pair
+        assign overtakes[low][high] = {stage_best[high].masked, stage_best[high].score}
+                                    < {stage_best[low].masked, stage_best[low].score};
+      end else begin : g_none
+        assign overtakes[low][high] = 1'b0;
+      end
+    end
   end
 
-  assign level_3[0] = lower(level_2[0], level_2[1]);
-  assign level_3[1] = lower(level_2[2], level_2[3]);
-  assign best = lower(level_3[0], level_3[1]);
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pick[k] = 1'b1;
+      for (int other = 0; other < 8; other++) begin
+        if (other < k && !overtakes[other][k]) begin
+          pick[k] = 1'b0;
+        end
+        if (other > k && overtakes[k][other]) begin
+          pick[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    best = '0;
+    for (int k = 0; k < 8; k++) begin
+      best = best | (stage_best[k] & {CANDIDATE_W{pick[k]}});
+    end
+  end
 
   logic winner_take;
   logic rank_take;
