@@ -1,0 +1,90 @@
+# Carnotite-PHMM build of the tile and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BLOCK ?= phmm_tile
+BUILD = build
+SIGNOFF_TIMEOUT ?= 7200
+EARLY_TIMEOUT ?= 1800
+
+# synthesis
+SYNTH_DIR = $(BUILD)/$(BLOCK)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(BLOCK).v
+SYNTH_SDC = constraints/$(BLOCK).func.sdc
+
+# RTL of a level, from its design JSON. The macros' simulation models stay out
+# of synthesis, and so do the tile's units at the top, where it is a black box.
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+TILE_UNITS = $(filter-out rtl/phmm_pkg.sv rtl/phmm_clock_gate.sv rtl/phmm_tile.sv,$(call DESIGN_FILES,phmm_tile))
+SYNTH_FILES = $(filter-out rtl/macro_models/%,$(if $(filter phmm_top,$(BLOCK)),\
+  $(filter-out $(TILE_UNITS),$(call DESIGN_FILES,phmm_top)),$(call DESIGN_FILES,$(BLOCK))))
+SYNTH_INPUTS = $(SYNTH_FILES) $(SYNTH_SDC) constraints/phmm_common.sdc tools/synth.tcl \
+  tools/tools.mk $(wildcard $(TILE_SLOW_LIB))
+
+# views of the hardened tile, as the top reads them
+TILE_VIEWS = $(BUILD)/phmm_tile/views
+TILE_SLOW_LIB = $(TILE_VIEWS)/phmm_tile_slow.lib
+
+# A stage is redone when the content of its inputs changes: each stamp holds
+# the sums of its inputs and is rewritten only when they differ.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+	@printf '%s\n' $(SYNTH_FILES) > $(SYNTH_DIR)/files.f
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: synth synth-all eqcheck early early-tile early-top check signoff
+
+synth: $(SYNTH_NETLIST)
+
+synth-all:
+	$(MAKE) synth BLOCK=phmm_tile
+	$(MAKE) synth BLOCK=phmm_top
+
+# equivalence of the last netlist of the CI flow, the tile after global
+# placement, against its RTL
+EQCHECK_NETLIST ?= $(PLACED_NETLIST)
+eqcheck:
+	$(MAKE) BLOCK=phmm_tile $(BUILD)/phmm_tile/eqcheck/eqcheck.pass
+
+# constraints and taps of every level before routing: the tile on its placed
+# layout, the top on its synthesized netlist
+early: early-tile early-top
+
+early-tile:
+	$(MAKE) BLOCK=phmm_tile place
+	timeout $(EARLY_TIMEOUT) signoff run signoff/phmm_tile.toml --early $(PLACED_DEF_phmm_tile)
+
+early-top:
+	$(MAKE) BLOCK=phmm_top synth
+	timeout $(EARLY_TIMEOUT) signoff run signoff/phmm_top.toml --early $(BUILD)/phmm_top/synth/phmm_top.v
+
+# the test command, which CI runs
+check:
+	bash .ci/run steps
+
+# full rebuild and sign-off, tile first, then the project's own checks
+signoff:
+	rm -rf $(BUILD)/phmm_tile $(BUILD)/phmm_top
+	$(MAKE) BLOCK=phmm_tile final views
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_tile.toml
+	$(MAKE) BLOCK=phmm_top final
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_top.toml
+	$(MAKE) eqcheck
+	$(MAKE) BLOCK=phmm_tile check-floorplan
+	$(MAKE) BLOCK=phmm_top check-floorplan
+	$(MAKE) check-floorplan-bad
+	scripts/reset_xcheck.sh
+	scripts/stall_latency.sh

@@ -1,0 +1,64 @@
+include = "signoff/phmm_top.limits.toml"
+design = "designs/phmm_top.json"
+
+[files]
+synth = "build/phmm_top/synth/phmm_top.v"
+def = "build/phmm_top/final.def"
+gds = "build/phmm_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phmm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phmm_top.shift.sdc"]
+
+# memories, timed by the kit's typical views
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+# the hardened tile
+[[macro]]
+name = "phmm_tile"
+lef = "build/phmm_tile/views/phmm_tile.lef"
+gds = "build/phmm_tile/final.gds"
+lib = { slow = "build/phmm_tile/views/phmm_tile_slow.lib", typical = "build/phmm_tile/views/phmm_tile_typical.lib", fast = "build/phmm_tile/views/phmm_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through the two plain flip-flops of phmm_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the scan bypass of phmm_reset_sync takes both resets straight from their pins, which the tester drives in step with the clocks"
+
+# APB and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb*request_q*", "u_apb*acknowledge_q*", "u_apb*core_ready_q*", "u_apb*error_toggle_q*", "u_apb*error_seen_q*", "u_clock_reset*u_apb_reset*sync_q*"]
+reason = "the commit request and its acknowledge are toggles, core_ready is a level, each error kind a toggle with its return toggle, and the APB reset a level, each through phmm_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb*commit_pulse_q*", "u_apb*commit_trans_q*"]
+reason = "the committed set is held while apply_request is high, and the core takes it only under apply_request, which comes from u_request_sync"
+
+[power]
+mode = "func"
