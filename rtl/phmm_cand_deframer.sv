@@ -1,7 +1,7 @@
 // Candidate link deframer. A set is a header, three template beats and four
 // descriptor beats, assembled in place and held until set_ready takes it.
-// A header with a wrong marker, a pair above 20 or a count outside 1 to 16
-// is taken and dropped with a header_error pulse.
+// A header with a wrong marker, a pair above 20, a count outside 1 to 16 or
+// a reserved bit set is taken and dropped with a header_error pulse.
 module phmm_cand_deframer (
   input  logic         clk,
   input  logic         rst,
@@ -15,6 +15,7 @@ module phmm_cand_deframer (
   output logic [4:0]   set_pair,
   output logic [4:0]   set_count,
   output logic         set_first,
+  output logic [7:0]   set_tag,
   output logic [177:0] set_template,
   output logic [255:0] set_desc,
 
@@ -30,6 +31,7 @@ module phmm_cand_deframer (
   logic [4:0]    pair_q;
   logic [4:0]    count_q;
   logic          first_q;
+  logic [7:0]    tag_q;
   logic [177:0]  template_q;
   logic [255:0]  desc_q;
   logic          header_error_q;
@@ -38,10 +40,15 @@ module phmm_cand_deframer (
   logic          header_good;
   logic          header_bad;
 
+  // reserved bits 55:53, 47:45, 31:25 and 23:0 must be 0
   assign header_good = (in_data[63:56] == MARKER)
+                       && (in_data[55:53] == 3'd0)
                        && (in_data[52:48] <= LAST_PAIR)
+                       && (in_data[47:45] == 3'd0)
                        && (in_data[44:40] != 5'd0)
-                       && (in_data[44:40] <= MOST_CANDIDATES);
+                       && (in_data[44:40] <= MOST_CANDIDATES)
+                       && (in_data[31:25] == 7'd0)
+                       && (in_data[23:0] == 24'd0);
   assign header_bad = (beat_q == 3'd0) & ~header_good;
 
   // The link is held while a finished set waits.
@@ -71,10 +78,12 @@ module phmm_cand_deframer (
       pair_q <= '0;
       count_q <= '0;
       first_q <= 1'b0;
+      tag_q <= '0;
     end else if (in_fire & (beat_q == 3'd0) & header_good) begin
       pair_q <= in_data[52:48];
       count_q <= in_data[44:40];
-      first_q <= in_data[32];
+      tag_q <= in_data[39:32];
+      first_q <= in_data[24];
     end
   end
 
@@ -109,6 +118,7 @@ module phmm_cand_deframer (
   assign set_pair = pair_q;
   assign set_count = count_q;
   assign set_first = first_q;
+  assign set_tag = tag_q;
   assign set_template = template_q;
   assign set_desc = desc_q;
   assign header_error = header_error_q;

@@ -10,6 +10,7 @@ module phmm_candidate_buffer (
   input  logic [4:0]         set_pair,
   input  logic [4:0]         set_count,
   input  logic               set_first,
+  input  logic [7:0]         set_tag,
   input  logic [177:0]       set_template,
   input  logic [255:0]       set_desc,
 
@@ -21,6 +22,7 @@ module phmm_candidate_buffer (
   output logic [1:0][4:0]    entry_pair,
   output logic [1:0][4:0]    entry_count,
   output logic [1:0]         entry_first,
+  output logic [1:0][7:0]    entry_tag,
   output logic [1:0][177:0]  entry_template,
   output logic [1:0][255:0]  entry_desc
 );
@@ -69,6 +71,7 @@ module phmm_candidate_buffer (
         entry_pair[e] <= set_pair;
         entry_count[e] <= set_count;
         entry_first[e] <= set_first;
+        entry_tag[e] <= set_tag;
         entry_template[e] <= set_template;
         entry_desc[e] <= set_desc;
       end

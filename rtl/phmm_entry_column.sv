@@ -21,6 +21,9 @@ module phmm_entry_column
   output logic        pf_start_used,
   output logic        entry_missing,
 
+  input  logic        invalidate_valid,
+  input  logic [4:0]  invalidate_pair,
+
   input  logic        st_well,
   input  logic [4:0]  st_slot,
   output logic [15:0] st_a0,
@@ -96,7 +99,6 @@ module phmm_entry_column
       wb_active <= 1'b0;
       wb_last <= 1'b0;
       wb_count <= '0;
-      entry_valid <= '0;
     end else if (wb_start) begin
       wb_active <= 1'b1;
       wb_last <= 1'b0;
@@ -104,10 +106,23 @@ module phmm_entry_column
     end else if (wb_last) begin
       wb_active <= 1'b0;
       wb_last <= 1'b0;
-      entry_valid[wb_pair_q] <= 1'b1;
     end else if (beat_take) begin
       wb_count <= wb_count + 5'd1;
       wb_last <= wb_count == 5'd23;
+    end
+  end
+
+  // entry-valid bits: set by a finished write-back, cleared by a discarded job
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      if (wb_last && !wb_start) begin
+        entry_valid[wb_pair_q] <= 1'b1;
+      end
+      if (invalidate_valid) begin
+        entry_valid[invalidate_pair] <= 1'b0;
+      end
     end
   end
 
@@ -364,41 +379,81 @@ module phmm_entry_column
   // entry stream
   // st_slot = j + 12 for the cell on row 0 at column j, and entry slot j + 13
   // holds column j, so A0 and I0 come from slot st_slot + 1, A1 from st_slot
-  // and A2 from st_slot - 1.
-  logic [SLOTS-1:0][15:0] well_a;
-  logic [SLOTS-1:0][15:0] well_i;
-  logic [15:0]            minimum;
+  // and A2 from st_slot - 1. The scheduler gives the well and slot a cycle
+  // ahead, and we decode both into a one-hot select here, so that the look-up
+  // cycle holds only the AND-OR, the renormalization and the output register.
+  logic [1:0][SLOTS:0]    slot_hit_q;
+  logic                   well_q;
+  logic                   up_inside_q;
+  logic                   mid_inside_q;
+  logic                   down_inside_q;
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign well_a[s] = held[st_well][s / 8][32 * (s % 8) +: 16];
-    assign well_i[s] = held[st_well][s / 8][32 * (s % 8) + 16 +: 16];
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      for (int v = 0; v <= SLOTS; v++) begin
+        slot_hit_q[w][v] <= st_well == w[0] && st_slot == 5'(v);
+      end
+    end
+    well_q <= st_well;
+    up_inside_q <= st_slot < 5'(SLOTS - 1);
+    mid_inside_q <= st_slot < 5'(SLOTS);
+    down_inside_q <= st_slot != 5'd0 && st_slot <= 5'(SLOTS);
   end
 
-  assign minimum = well_min[st_well];
+  logic [1:0][SLOTS-1:0][15:0] well_a;
+  logic [1:0][SLOTS-1:0][15:0] well_i;
+  logic [15:0]                 minimum;
 
-  logic [4:0]  slot_up;
-  logic [4:0]  slot_down;
+  for (genvar w = 0; w < 2; w++) begin : g_well
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign well_a[w][s] = held[w][s / 8][32 * (s % 8) +: 16];
+      assign well_i[w][s] = held[w][s / 8][32 * (s % 8) + 16 +: 16];
+    end
+  end
+
+  assign minimum = well_min[well_q];
+
   logic [15:0] raw_a0;
   logic [15:0] raw_i0;
   logic [15:0] raw_a1;
   logic [15:0] raw_a2;
 
-  assign slot_up = st_slot + 5'd1;
-  assign slot_down = st_slot - 5'd1;
-  assign raw_a0 = (st_slot < 5'(SLOTS - 1)) ? well_a[slot_up] : INFINITE;
-  assign raw_i0 = (st_slot < 5'(SLOTS - 1)) ? well_i[slot_up] : INFINITE;
-  assign raw_a1 = (st_slot < 5'(SLOTS)) ? well_a[st_slot] : INFINITE;
-  assign raw_a2 = (st_slot != 5'd0 && st_slot <= 5'(SLOTS)) ? well_a[slot_down] : INFINITE;
+  always_comb begin
+    raw_a0 = up_inside_q ? '0 : INFINITE;
+    raw_i0 = up_inside_q ? '0 : INFINITE;
+    raw_a1 = mid_inside_q ? '0 : INFINITE;
+    raw_a2 = down_inside_q ? '0 : INFINITE;
+    for (int w = 0; w < 2; w++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s > 0) begin
+          raw_a0 |= {16{slot_hit_q[w][s - 1]}} & well_a[w][s];
+          raw_i0 |= {16{slot_hit_q[w][s - 1]}} & well_i[w][s];
+        end
+        raw_a1 |= {16{slot_hit_q[w][s]}} & well_a[w][s];
+        raw_a2 |= {16{slot_hit_q[w][s + 1]}} & well_a[w][s];
+      end
+    end
+  end
 
   function automatic logic [15:0] renormalize(logic [15:0] value, logic [15:0] base);
     return (value == INFINITE) ? INFINITE : value - base;
   endfunction
 
   // start column: A = 0 in entry slot 12, 65,535 everywhere else
-  assign st_a0 = pf_start_used ? ((slot_up == 5'(START_SLOT)) ? 16'd0 : INFINITE) : renormalize(raw_a0, minimum);
-  assign st_i0 = pf_start_used ? INFINITE : renormalize(raw_i0, minimum);
-  assign st_a1 = pf_start_used ? ((st_slot == 5'(START_SLOT)) ? 16'd0 : INFINITE) : renormalize(raw_a1, minimum);
-  assign st_a2 = pf_start_used ? ((slot_down == 5'(START_SLOT)) ? 16'd0 : INFINITE) : renormalize(raw_a2, minimum);
+  logic start_a0;
+  logic start_a1;
+  logic start_a2;
+
+  assign start_a0 = slot_hit_q[0][START_SLOT - 1] | slot_hit_q[1][START_SLOT - 1];
+  assign start_a1 = slot_hit_q[0][START_SLOT] | slot_hit_q[1][START_SLOT];
+  assign start_a2 = slot_hit_q[0][START_SLOT + 1] | slot_hit_q[1][START_SLOT + 1];
+
+  always_ff @(posedge clk) begin
+    st_a0 <= pf_start_used ? (start_a0 ? 16'd0 : INFINITE) : renormalize(raw_a0, minimum);
+    st_i0 <= pf_start_used ? INFINITE : renormalize(raw_i0, minimum);
+    st_a1 <= pf_start_used ? (start_a1 ? 16'd0 : INFINITE) : renormalize(raw_a1, minimum);
+    st_a2 <= pf_start_used ? (start_a2 ? 16'd0 : INFINITE) : renormalize(raw_a2, minimum);
+  end
 
   // interface rules
   a_wb_start_idle: assert property (@(posedge clk) disable iff (rst)

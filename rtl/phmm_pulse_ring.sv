@@ -4,6 +4,7 @@
 // write in the same cycle, and the deframer then holds its beat for a cycle.
 // Windows are counted modulo 64 so that a full ring and an empty one differ,
 // and the window being written has a copy of its own for the address decode.
+// Each window keeps the well and job tag of its header for the matching.
 module phmm_pulse_ring (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +13,7 @@ module phmm_pulse_ring (
   output logic        beat_ready,
   input  logic        beat_header,
   input  logic [5:0]  beat_well,
+  input  logic [7:0]  beat_tag,
   input  logic [4:0]  beat_index,
   input  logic [63:0] beat_data,
 
@@ -22,10 +24,13 @@ module phmm_pulse_ring (
   output logic [63:0] read_data,
 
   input  logic        release_windows,
+  input  logic [1:0]  drop_windows,
 
   input  logic [4:0]  look_window,
   output logic [5:0]  look_well_first,
   output logic [5:0]  look_well_second,
+  output logic [7:0]  look_tag_first,
+  output logic [7:0]  look_tag_second,
 
   output logic [5:0]  done_pointer,
   output logic [5:0]  release_pointer
@@ -35,6 +40,7 @@ module phmm_pulse_ring (
   logic [4:0] write_window_q;
   logic [5:0] released_q;
   logic [5:0] well_q [32];
+  logic [7:0] tag_q [32];
   logic [5:0] used;
   logic       full;
   logic       conflict;
@@ -59,21 +65,23 @@ module phmm_pulse_ring (
         done_q <= done_q + 6'd1;
         write_window_q <= write_window_q + 5'd1;
       end
-      if (release_windows) begin
-        released_q <= released_q + 6'd2;
-      end
+      // a finished job frees two windows, a discard up to two
+      released_q <= released_q + {4'd0, release_windows, 1'b0} + {4'd0, drop_windows};
     end
   end
 
-  // well of every window
+  // well and tag of every window
   always_ff @(posedge clk) begin
     if (header_fire) begin
       well_q[write_window_q] <= beat_well;
+      tag_q[write_window_q] <= beat_tag;
     end
   end
 
   assign look_well_first = well_q[look_window];
   assign look_well_second = well_q[look_window + 5'd1];
+  assign look_tag_first = tag_q[look_window];
+  assign look_tag_second = tag_q[look_window + 5'd1];
   assign done_pointer = done_q;
   assign release_pointer = released_q;
 

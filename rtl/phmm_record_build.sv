@@ -1,8 +1,10 @@
 // Record build: the last two stages of the step issue. The scheduler decides
-// a record into control flops, and we take those flops and the entry values
-// that the entry-column unit looks up for them into a second set, from which
-// the record is only selected into the edge-0 output register. The entry
-// look-up thus has a cycle of its own.
+// a record into control flops, and we take those flops and the
+// transition-table slice of a table write into a second set. The entry-column
+// unit delivers the entry values in the same cycle from its own output
+// register. The record is then only selected into the edge-0 output
+// register, so the entry look-up and the table slice each have a cycle of
+// their own.
 module phmm_record_build
   import phmm_pkg::*;
 (
@@ -48,7 +50,7 @@ module phmm_record_build
   output logic [319:0]       rec_data
 );
 
-  // second control stage and entry values
+  // second control stage
   logic [3:0]      op_q;
   logic            well_q;
   logic            kind_q;
@@ -57,7 +59,6 @@ module phmm_record_build
   logic            row_first_q;
   logic            row_last_q;
   logic            entry_valid_q;
-  logic [63:0]     entry_q;
   logic [1:0]      column_valid_q;
   logic [1:0][6:0] column_index_q;
   logic [1:0][7:0] column_bases_q;
@@ -69,6 +70,7 @@ module phmm_record_build
   logic [3:0]      read_tile_q;
   logic [4:0]      read_beat_q;
   logic [1:0]      table_beat_q;
+  logic [191:0]    table_costs_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,7 +96,6 @@ module phmm_record_build
     row_parity_q <= ctl_row_parity;
     row_first_q <= ctl_row_first;
     row_last_q <= ctl_row_last;
-    entry_q <= {st_a2, st_a1, st_i0, st_a0};
     column_index_q <= ctl_column_index;
     column_bases_q <= ctl_column_bases;
     desc_parity_q <= ctl_desc_parity;
@@ -103,6 +104,14 @@ module phmm_record_build
     read_tile_q <= ctl_read_tile;
     read_beat_q <= ctl_read_beat;
     table_beat_q <= ctl_table_beat;
+  end
+
+  // The slice is taken a cycle ahead of the record, because the select and
+  // the committed set's long route did not fit in one cycle together. The
+  // core reads the set only under apply_request, which is high from before
+  // the first table beat, so the slice is the same one cycle earlier.
+  always_ff @(posedge clk) begin
+    table_costs_q <= cfg_trans[192 * ctl_table_beat +: 192];
   end
 
   logic step;
@@ -142,7 +151,7 @@ module phmm_record_build
     data = '0;
     if (table_write) begin
       data[F_TABLE_BEAT +: 2] = table_beat_q;
-      data[F_TABLE_COSTS +: 4 * CONTEXT_COSTS_W] = cfg_trans[192 * table_beat_q +: 192];
+      data[F_TABLE_COSTS +: 4 * CONTEXT_COSTS_W] = table_costs_q;
     end else begin
       if (step) begin
         data[F_WELL] = well_q;
@@ -155,10 +164,10 @@ module phmm_record_build
           data[F_CHANNEL +: 42] = well_q ? row_b : row_a;
         end
         if (entry_valid_q) begin
-          data[F_ENTRY_A0 +: 16] = entry_q[15:0];
-          data[F_ENTRY_I0 +: 16] = entry_q[31:16];
-          data[F_ENTRY_A1 +: 16] = entry_q[47:32];
-          data[F_ENTRY_A2 +: 16] = entry_q[63:48];
+          data[F_ENTRY_A0 +: 16] = st_a0;
+          data[F_ENTRY_I0 +: 16] = st_i0;
+          data[F_ENTRY_A1 +: 16] = st_a1;
+          data[F_ENTRY_A2 +: 16] = st_a2;
         end
         if (column_valid_q[0]) begin
           data[F_COL_EVEN_VALID] = 1'b1;

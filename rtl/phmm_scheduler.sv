@@ -1,5 +1,6 @@
 // Window scheduler. We match the oldest candidate set with the two oldest
-// windows and keep up to two jobs in the band, one slot per job parity, from
+// windows by job tag, discard whichever side is older when the tags differ,
+// and keep up to two jobs in the band, one slot per job parity, from
 // the prefill until the winner has been read back and written. Each cycle one
 // record is decided into control flops (a step of well A or B, a table write
 // or an empty record), and phmm_record_build selects it into the edge-0
@@ -18,6 +19,7 @@ module phmm_scheduler
   input  logic [1:0][4:0]    cand_pair,
   input  logic [1:0][4:0]    cand_count,
   input  logic [1:0]         cand_first,
+  input  logic [1:0][7:0]    cand_tag,
   input  logic [1:0][177:0]  cand_template,
   input  logic [1:0][255:0]  cand_desc,
 
@@ -27,12 +29,15 @@ module phmm_scheduler
   output logic [4:0]         look_window,
   input  logic [5:0]         look_well_first,
   input  logic [5:0]         look_well_second,
+  input  logic [7:0]         look_tag_first,
+  input  logic [7:0]         look_tag_second,
   output logic               ring_read_valid,
   output logic [4:0]         ring_read_window,
   output logic [4:0]         ring_read_beat,
   input  logic               ring_data_valid,
   input  logic [63:0]        ring_data,
   output logic               ring_release,
+  output logic [1:0]         ring_drop,
 
   // pulse-cost stage
   output logic               cost_load,
@@ -49,6 +54,8 @@ module phmm_scheduler
   input  logic               pf_ready,
   input  logic               pf_start_used,
   input  logic               entry_missing,
+  output logic               invalidate_valid,
+  output logic [4:0]         invalidate_pair,
   output logic               st_well,
   output logic [4:0]         st_slot,
   input  logic [15:0]        st_a0,
@@ -151,6 +158,8 @@ module phmm_scheduler
   logic [5:0]      claim_q;
   logic            match_good_q;
   logic            match_bad_q;
+  logic            match_drop_q;
+  logic [1:0]      drop_count_q;
 
   // row queues
   logic [41:0]     row_a;
@@ -200,6 +209,7 @@ module phmm_scheduler
   logic start;
   logic unpushed;
   logic discard;
+  logic drop_window;
 
   assign down = ~kind_q;
   assign rows_ok = !(down && |rows) || (count_a != 3'd0 && count_b != 3'd0);
@@ -264,7 +274,6 @@ module phmm_scheduler
   logic            ctl_row_first;
   logic            ctl_row_last;
   logic            ctl_entry_valid;
-  logic [4:0]      ctl_entry_slot;
   logic [1:0]      ctl_column_valid;
   logic [1:0][6:0] ctl_column_index;
   logic [1:0][7:0] ctl_column_bases;
@@ -311,7 +320,6 @@ module phmm_scheduler
     ctl_row_parity <= row_slot;
     ctl_row_first <= slot_step_q[row_slot] == STEP_FIRST;
     ctl_row_last <= slot_step_q[row_slot] == STEP_EXIT_FIRST;
-    ctl_entry_slot <= entry_step;
     for (int p = 0; p < 2; p++) begin
       if (start && next_parity_q == p[0]) begin
         ctl_column_index[p] <= 7'd1;
@@ -329,8 +337,10 @@ module phmm_scheduler
     ctl_table_beat <= table_beat_q;
   end
 
-  assign st_well = ctl_well;
-  assign st_slot = ctl_entry_slot;
+  // The entry-column unit registers the slot and the looked-up values
+  // itself, so it is asked a cycle ahead of the control flops.
+  assign st_well = phase_q;
+  assign st_slot = entry_step;
 
   // step stream and job slots
   logic       winner_slot;
@@ -449,40 +459,96 @@ module phmm_scheduler
 
   // candidate matching
   logic [5:0] windows_waiting;
-  logic       match_free;
-  logic       match_fits;
-  logic       match_take;
   logic [4:0] head_pair;
+  logic [7:0] head_tag;
+  logic [7:0] tag_distance;
+  logic       match_free;
+  logic       same_tag;
+  logic       window_late;
+  logic       first_fits;
+  logic       second_here;
+  logic       second_same;
+  logic       match_fits;
+  logic       match_wait;
+  logic [1:0] tag_windows;
+  logic [1:0] head_held;
+  logic       match_take;
+  logic       match_act;
 
   assign head_pair = cand_pair[cand_head];
+  assign head_tag = cand_tag[cand_head];
   assign windows_waiting = ring_done - claim_q;
-  assign match_free = !next_valid_q && cand_head_valid && windows_waiting >= 6'd2 && core_ready_q;
-  assign match_fits = look_well_first == {head_pair, 1'b0} && look_well_second == {head_pair, 1'b1};
+  assign match_free = !next_valid_q && cand_head_valid && windows_waiting != 6'd0 && core_ready_q;
   assign look_window = claim_q[4:0];
 
-  // A discard waits until its windows are the oldest in the ring, so that the
+  // Tags wrap at 256. A distance of 1 to 127 means the set's windows were
+  // lost, and 128 to 255 that the oldest window has no set.
+  assign tag_distance = look_tag_first - head_tag;
+  assign same_tag = tag_distance == 8'd0;
+  assign window_late = tag_distance[7];
+  assign first_fits = look_well_first == {head_pair, 1'b0};
+  assign second_here = windows_waiting >= 6'd2;
+  assign second_same = second_here && look_tag_second == head_tag;
+  assign match_fits = same_tag && first_fits && second_same && look_well_second == {head_pair, 1'b1};
+  assign match_wait = same_tag && first_fits && !second_here;
+  assign tag_windows = !same_tag ? 2'd0 : (second_same ? 2'd2 : 2'd1);
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      head_held[p] = slot_state_q[p] != SLOT_IDLE && slot_pair_q[p] == head_pair;
+    end
+  end
+
+  // A discarded set clears its pair's entry-valid bit, so it waits until no
+  // earlier job of the pair is left to write back and set the bit again.
+  // Discarded windows wait until they are the oldest in the ring, so that the
   // ring still frees windows in order.
-  assign discard = match_bad_q && ring_released == claim_q && room && !unpushed;
+  assign discard = match_bad_q && room && !unpushed && !(|head_held)
+                   && (drop_count_q == 2'd0 || ring_released == claim_q);
+  assign drop_window = match_drop_q && ring_released == claim_q;
   assign match_take = match_good_q || discard;
+  assign match_act = match_take || drop_window;
   assign cand_take = match_take;
+  assign ring_drop = (discard || drop_window) ? drop_count_q : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_q <= '0;
       match_good_q <= 1'b0;
       match_bad_q <= 1'b0;
+      match_drop_q <= 1'b0;
+      drop_count_q <= '0;
       next_valid_q <= 1'b0;
     end else begin
-      match_good_q <= match_free && match_fits && !match_take;
-      match_bad_q <= match_free && !match_fits && !match_take;
-      if (match_take) begin
+      match_good_q <= match_free && match_fits && !match_act;
+      match_bad_q <= match_free && !window_late && !match_fits && !match_wait && !match_act;
+      match_drop_q <= match_free && window_late && !match_act;
+      drop_count_q <= window_late ? 2'd1 : tag_windows;
+      if (match_good_q) begin
         claim_q <= claim_q + 6'd2;
+      end else if (discard || drop_window) begin
+        claim_q <= claim_q + {4'd0, drop_count_q};
       end
       if (match_good_q) begin
         next_valid_q <= 1'b1;
       end else if (start) begin
         next_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // entry-valid clear of a discarded job
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      invalidate_valid <= 1'b0;
+    end else begin
+      invalidate_valid <= discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (discard) begin
+      invalidate_pair <= head_pair;
     end
   end
 
@@ -649,7 +715,7 @@ module phmm_scheduler
     if (rst) begin
       error_event <= '0;
     end else begin
-      error_event <= {entry_missing, discard, cand_header_error, pulse_header_error};
+      error_event <= {entry_missing, discard | drop_window, cand_header_error, pulse_header_error};
     end
   end
 
@@ -681,7 +747,7 @@ module phmm_scheduler
     .count_b         (count_b)
   );
 
-  assign ring_release = fetch_release | discard;
+  assign ring_release = fetch_release;
 
   // record build
   phmm_record_build u_record_build (

@@ -60,6 +60,7 @@ module phmm_top
   logic        beat_ready;
   logic        beat_header;
   logic [5:0]  beat_well;
+  logic [7:0]  beat_tag;
   logic [4:0]  beat_index;
   logic [63:0] beat_data;
   logic        pulse_header_error;
@@ -86,6 +87,7 @@ module phmm_top
     .beat_ready   (beat_ready),
     .beat_header  (beat_header),
     .beat_well    (beat_well),
+    .beat_tag     (beat_tag),
     .beat_index   (beat_index),
     .beat_data    (beat_data),
     .header_error (pulse_header_error)
@@ -100,6 +102,7 @@ module phmm_top
   logic [4:0]   set_pair;
   logic [4:0]   set_count;
   logic         set_first;
+  logic [7:0]   set_tag;
   logic [177:0] set_template;
   logic [255:0] set_desc;
   logic         cand_header_error;
@@ -127,6 +130,7 @@ module phmm_top
     .set_pair     (set_pair),
     .set_count    (set_count),
     .set_first    (set_first),
+    .set_tag      (set_tag),
     .set_template (set_template),
     .set_desc     (set_desc),
     .header_error (cand_header_error)
@@ -139,9 +143,12 @@ module phmm_top
   logic        ring_data_valid;
   logic [63:0] ring_data;
   logic        ring_release;
+  logic [1:0]  ring_drop;
   logic [4:0]  look_window;
   logic [5:0]  look_well_first;
   logic [5:0]  look_well_second;
+  logic [7:0]  look_tag_first;
+  logic [7:0]  look_tag_second;
   logic [5:0]  ring_done;
   logic [5:0]  ring_released;
 
@@ -152,6 +159,7 @@ module phmm_top
     .beat_ready       (beat_ready),
     .beat_header      (beat_header),
     .beat_well        (beat_well),
+    .beat_tag         (beat_tag),
     .beat_index       (beat_index),
     .beat_data        (beat_data),
     .read_valid       (ring_read_valid),
@@ -160,9 +168,12 @@ module phmm_top
     .read_data_valid  (ring_data_valid),
     .read_data        (ring_data),
     .release_windows  (ring_release),
+    .drop_windows     (ring_drop),
     .look_window      (look_window),
     .look_well_first  (look_well_first),
     .look_well_second (look_well_second),
+    .look_tag_first   (look_tag_first),
+    .look_tag_second  (look_tag_second),
     .done_pointer     (ring_done),
     .release_pointer  (ring_released)
   );
@@ -175,6 +186,7 @@ module phmm_top
   logic [1:0][4:0]   cand_pair;
   logic [1:0][4:0]   cand_count;
   logic [1:0]        cand_first;
+  logic [1:0][7:0]   cand_tag;
   logic [1:0][177:0] cand_template;
   logic [1:0][255:0] cand_desc;
 
@@ -186,6 +198,7 @@ module phmm_top
     .set_pair       (set_pair),
     .set_count      (set_count),
     .set_first      (set_first),
+    .set_tag        (set_tag),
     .set_template   (set_template),
     .set_desc       (set_desc),
     .head_valid     (cand_head_valid),
@@ -195,6 +208,7 @@ module phmm_top
     .entry_pair     (cand_pair),
     .entry_count    (cand_count),
     .entry_first    (cand_first),
+    .entry_tag      (cand_tag),
     .entry_template (cand_template),
     .entry_desc     (cand_desc)
   );
@@ -253,6 +267,8 @@ module phmm_top
   logic        pf_ready;
   logic        pf_start_used;
   logic        entry_missing;
+  logic        invalidate_valid;
+  logic [4:0]  invalidate_pair;
   logic        st_well;
   logic [4:0]  st_slot;
   logic [15:0] st_a0;
@@ -276,6 +292,8 @@ module phmm_top
     .pf_ready      (pf_ready),
     .pf_start_used (pf_start_used),
     .entry_missing (entry_missing),
+    .invalidate_valid (invalidate_valid),
+    .invalidate_pair (invalidate_pair),
     .st_well       (st_well),
     .st_slot       (st_slot),
     .st_a0         (st_a0),
@@ -350,6 +368,7 @@ module phmm_top
     .cand_pair          (cand_pair),
     .cand_count         (cand_count),
     .cand_first         (cand_first),
+    .cand_tag           (cand_tag),
     .cand_template      (cand_template),
     .cand_desc          (cand_desc),
     .ring_done          (ring_done),
@@ -357,12 +376,15 @@ module phmm_top
     .look_window        (look_window),
     .look_well_first    (look_well_first),
     .look_well_second   (look_well_second),
+    .look_tag_first     (look_tag_first),
+    .look_tag_second    (look_tag_second),
     .ring_read_valid    (ring_read_valid),
     .ring_read_window   (ring_read_window),
     .ring_read_beat     (ring_read_beat),
     .ring_data_valid    (ring_data_valid),
     .ring_data          (ring_data),
     .ring_release       (ring_release),
+    .ring_drop          (ring_drop),
     .cost_load          (cost_load),
     .cost_in_valid      (cost_in_valid),
     .cost_in_record     (cost_in_record),
@@ -375,6 +397,8 @@ module phmm_top
     .pf_ready           (pf_ready),
     .pf_start_used      (pf_start_used),
     .entry_missing      (entry_missing),
+    .invalidate_valid   (invalidate_valid),
+    .invalidate_pair    (invalidate_pair),
     .st_well            (st_well),
     .st_slot            (st_slot),
     .st_a0              (st_a0),
