@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run that decided something, failed ones too. Slacks are at SS (0.63 V,
+100 C) with 5% derates and 32 ps setup uncertainty; placed figures use
+estimated parasitics and ideal clocks, so hold is only indicative. No run has
+reached global routing yet, so overflow and DRC counts are not available.
+
+======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
+run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
+======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
+S1      tile        synthesis           -29.7        -437.5     n/a       n/a       n/a       4,402 um2 cells
+S1      top         synthesis           -17.8        -271.6     n/a       n/a       n/a       11,599 um2 cells
+P1      tile        global placement    +101.9       0          -7.1      n/a       n/a       98.5 x 82.1 um
+P1      top         global placement    -165.2       -9,570     +5.0      n/a       n/a       836.4 x 228.7 um
+P2      top         global placement    -175.3       -5,034     -5.4      n/a       n/a       836.4 x 228.7 um
+P3      top         global placement    -67.1        -111.4     +17.6     n/a       n/a       836.4 x 228.7 um
+======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
+
+S1, first synthesis
+-------------------
+
+``first_synthesis.rst`` has the counts per unit. The tile came to 27,638 cells
+(27,454 after the first timing changes), near the estimate of 26,000, with a
+band of 12, the widest that the entry SRAMs allow. The top's own logic came to
+36,196 cells, 2.4 times the estimate, mostly in the two configuration register
+sets. The synthesis timing estimate was read only as a guide.
+
+P1, first placement of both levels
+----------------------------------
+
+Made from the working tree that became commit f0d4865. The tile met the clock
+with 102 ps to spare; its worst paths run through a band cell's stage 1. The
+top missed by 165 ps, and all ten worst paths lay inside the result stage::
+
+    Startpoint: u_result.stage_best[16]
+    Endpoint:   u_result.word_data[16]         slack -165.2
+
+The second half of the sixteen-way minimum was a tree of compares and selects
+30 gates deep, with no long wire on it. Commit 47bd247 replaced it with a
+pairwise compare of the eight survivors and a one-hot pick, which kept the
+latency of three cycles; the result stage's worst placed path became +14 ps.
+
+P2, the record build
+--------------------
+
+With the result stage mended, the top missed by 175 ps in the scheduler's
+record build: a four-way select of the committed transition table, and the
+entry look-up (slot arithmetic, decode, well select, 24-way select and the
+renormalizing subtract) in one cycle each::
+
+    Startpoint: u_scheduler.u_record_build.table_beat_q[1]
+    Endpoint:   u_scheduler.u_record_build.rec_data[177]   slack -175.3
+
+The report also held scan_en paths at the functional period with scan_en free,
+a mode that does not exist. Commit 84b9887 registers the table slice a cycle
+earlier and moves the entry look-up into registered outputs of the entry-column
+unit; commit e5ef34c reports only the functional and shift modes. The record
+stream and every score word were compared cycle by cycle between the old and
+new RTL over all eight bench runs and found equal.
+
+P3, after the record build
+--------------------------
+
+The functional WNS is -67.1 ps, 1.3 ps beyond the goal of -53 ps, and the shift
+mode has +831 ps. The two failing paths go from a tile's last scan flop to a
+top ``scan_out`` port at the middle of the south edge, because each top chain
+ends on a tile chain::
+
+    Startpoint: u_tile_8/scan_out[3]
+    Endpoint:   scan_out[8]                     slack -67.1
+
+The specification's limits put a 40% output delay on the scan ports in every
+mode. The next run ends every top chain on a top flop near its port.
+
+Not run
+-------
+
+Clock trees, global and detailed routing, extraction, and any whole sign-off
+run. Hold figures before the clock tree are indicative only.
