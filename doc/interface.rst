@@ -248,22 +248,18 @@ Resets
 Both resets are synchronized at assertion and release, two ``clk`` or
 ``apb_clk`` cycles after the pin changes.
 
-==========================  ============================  ============================
-                            core reset (rst_n low)        APB reset (apb_rst_n low)
-==========================  ============================  ============================
-minimum length              16 clk cycles                 8 apb_clk cycles
-pulse_ready, cand_ready     0 from the second edge, until 0 only if the core is in
-                            the reload has ended          reset or reloading
-score_valid                 0, words in flight are lost   unaffected
-apb_pready                  unaffected, accesses          0, until two apb_clk
-                            complete against the write    edges after release
-                            set
-write and committed sets    kept                          reset values
-STATUS.CORE_READY           0 until the reload has ended  follows the core
-ERRORS                      kept                          cleared
-pulse ring, candidates,     emptied, entry-valid bits     kept
-band, entry-valid bits      cleared
-==========================  ============================  ============================
+==============================================  ===================================================  ===========================================
+                                                core reset (rst_n low)                               APB reset (apb_rst_n low)
+==============================================  ===================================================  ===========================================
+minimum length                                  16 clk cycles                                        8 apb_clk cycles
+pulse_ready, cand_ready                         0 from the second edge, until the reload has ended   0 only if the core is in reset or reloading
+score_valid                                     0, words in flight are lost                          unaffected
+apb_pready                                      unaffected, accesses complete against the write set  0, until two apb_clk edges after release
+write and committed sets                        kept                                                 reset values
+STATUS.CORE_READY                               0 until the reload has ended                         follows the core
+ERRORS                                          kept                                                 cleared
+pulse ring, candidates, band, entry-valid bits  emptied, entry-valid bits cleared                    kept
+==============================================  ===================================================  ===========================================
 
 After a core reset the core reloads its working tables from the committed set,
 which takes at most 64 ``clk`` cycles, and then raises ``pulse_ready`` and

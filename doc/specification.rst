@@ -441,14 +441,14 @@ to M7 and its grid on M8 and M9, with M7 vias down to the tiles' M6 straps.
 Clocking and power
 ------------------
 
-==========================  ===================================  ======  ======  =========
-budget                      rule                                 top     tile    total
-==========================  ===================================  ======  ======  =========
+==========================  ====================================  ======  ======  ======
+budget                      rule                                  top     tile    total
+==========================  ====================================  ======  ======  ======
 insertion at SS             at most 600 ps through the hierarchy  300 ps  200 ps  600 ps
 skew through the hierarchy  at most 100 ps                                        100 ps
-static IR drop per rail     at most 3%                           2.2%    0.8%    3%
-SLVT share of cells         at most 25%                          25%     25%     25%
-==========================  ===================================  ======  ======  =========
+static IR drop per rail     at most 3%                            2.2%    0.8%    3%
+SLVT share of cells         at most 25%                           25%     25%     25%
+==========================  ====================================  ======  ======  ======
 
 The top's tree is built along the spine from the centre. SRAM clock pins hang
 on the register tree, and the top's own sinks are delayed to match the tiles'
