@@ -235,8 +235,9 @@ recursion. The faults found are below.
      - An APB reset during the core's copy of the committed set gives a job a
        mix of committed and reset tables.
      - medium
-     - Open: listed in signoff/pending. The APB reset is meant for the whole
-       chip's configuration, but nothing stops it during a copy.
+     - Open, listed in signoff/pending. The core drops an acknowledge that
+       may have read a changing set and applies the set once more, but the
+       job that starts between the two copies is not protected.
      - Top bench APB reset run covers only resets outside a copy.
    * - V7
      - A commit can be accepted in the first APB cycles of a core reset.
@@ -282,3 +283,13 @@ recursion. The faults found are below.
      - low
      - Job ``n``'s steps 22 to 103.
      - Tile bench back-to-back runs.
+   * - V15
+     - After a lost candidate set its windows are discarded alone, which
+       leaves the pair's entry-valid bit set, so the pair's next job starts
+       from the exit column of its last scored window, one window back.
+     - low
+     - Specified as the behaviour: the consensus engine sees the lost job's
+       missing words and knows the pair's state. Clearing the bit by the
+       window's well would be the alternative.
+     - Top bench malformed run checks the stored entry column after a lost
+       set.

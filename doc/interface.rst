@@ -134,7 +134,9 @@ Each discarded candidate set sends one error word, and every discard sets
 ERRORS.PAIR_MISMATCH. A lost or damaged header therefore costs only the job
 that it belongs to, and the two streams realign by themselves. A discarded job
 also clears its pair's entry-valid bit, because the pair's next window no
-longer follows a scored one.
+longer follows a scored one. A window discarded alone changes nothing else, so
+after a lost candidate set the pair's next job continues from the exit column
+of the pair's last scored window.
 
 A job without the first-window flag whose pair has had no entry column written
 since the last core reset, or since its last discarded job, is scored from the
