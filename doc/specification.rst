@@ -473,6 +473,7 @@ The resets are synchronous behind their synchronizers, because ASAP7's scan
 flops have no reset pin, and ``scan_mode`` bypasses the synchronizers in test.
 The clock gates take ``scan_en`` as their test enable. Each tile has four
 chains. At the top each of the sixteen chains passes through four tile chains
-and a share of the top's flops. The ``apb_clk`` flops sit at the end of one of
-the sixteen chains behind a lockup latch, both clocks run in phase at 100 MHz in
-shift, and no chain ends on a synchronizer's first stage.
+and a share of the top's flops. Chains 6, 7, 14 and 15 carry the
+``apb_clk`` flops between lockup latches, both clocks run in phase at 100 MHz in
+shift, and every chain ends on one of the ``clk`` flops nearest the ``scan_out``
+pins, never on a synchronizer's first stage.

@@ -15,6 +15,7 @@ P1      tile        global placement    +101.9       0          -7.1      n/a   
 P1      top         global placement    -165.2       -9,570     +5.0      n/a       n/a       836.4 x 228.7 um
 P2      top         global placement    -175.3       -5,034     -5.4      n/a       n/a       836.4 x 228.7 um
 P3      top         global placement    -67.1        -111.4     +17.6     n/a       n/a       836.4 x 228.7 um
+P4      top         global placement    +8.2         0          +13.7     n/a       n/a       836.4 x 228.7 um
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 S1, first synthesis
@@ -71,7 +72,31 @@ ends on a tile chain::
     Endpoint:   scan_out[8]                     slack -67.1
 
 The specification's limits put a 40% output delay on the scan ports in every
-mode. The next run ends every top chain on a top flop near its port.
+mode, so the fix is in the chain order.
+
+P4, chains ending near their ports
+----------------------------------
+
+Each top chain now ends on two of the ``clk`` flops nearest the ``scan_out``
+pins, after its tile chains and its ``apb_clk`` flops. That alone gave
+-58.7 ps, with the worst path now from the core reset synchronizer through the
+scan-bypass gate to ``pulse_ready``. The first timing repair in placement had
+stopped at a ``scan_en`` path that it could not mend, because it runs with
+``scan_en`` free so that shift paths get repaired too; a second repair with
+``scan_en`` held at 0 found nine failing functional endpoints and closed them.
+
+===========================  ==========  ==========  =========  =========
+run                          func WNS    func TNS    hold       shift WNS
+===========================  ==========  ==========  =========  =========
+P3                           -67.1       -111.4      +17.6      +831.1
+chains re-stitched           -58.7       -219.2      +13.7      +643.0
+P4, with the second repair   +8.2        0           +13.7      +788.7
+===========================  ==========  ==========  =========  =========
+
+The worst functional path is now in the scheduler's job matching
+(``claim_q`` to ``match_bad_q``, +8.2 ps), then the result stage (+13.4 ps).
+The margin is thin and rests on one placement, so clock tree and routing will
+need more. Every ``scan_out`` port has at least +261 ps.
 
 Not run
 -------

@@ -48,6 +48,14 @@ repair_design
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup
+
+# functional repair
+# The pass above is led by scan_en to the tiles' scan_en pins, which is out of
+# reach at the clk period and stops it short of functional ends that it could
+# close. A second pass with scan_en held at 0 as well takes those.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 detailed_placement
 check_placement

@@ -107,6 +107,7 @@ set scan_exclude {u_clock_reset.*}
 set scan_chains 16
 set scan_main_clock clk
 set scan_side_chains 4
+set scan_end_flops 2
 set scan_lanes 2
 set scan_lockup DLLx1_ASAP7_75t_R
 set scan_buffer BUFx2_ASAP7_75t_R
