@@ -103,3 +103,10 @@ Not run
 
 Clock trees, global and detailed routing, extraction, and any whole sign-off
 run. Hold figures before the clock tree are indicative only.
+
+Picture
+-------
+
+``phmm_top_place.png`` is generated: ``make picture BLOCK=phmm_top`` draws
+the placed top at 7,000 pixels, and ImageMagick scales it to 1,200
+(``convert build/phmm_top/place.png -resize 1200x runs/phmm_top_place.png``).
