@@ -343,6 +343,18 @@ module phmm_tb;
     return image;
   endfunction
 
+  // Table words with bits where a step record carries its descriptors, so that a tile which
+  // took descriptors from a table write would score the template instead. The write of beat b
+  // sets the valid bit with TG of context 4b+2, and parity and half with TM of context 4b+3. TG
+  // of contexts 2 and 6 is never read, as neither is a homopolymer context.
+  function automatic image_t descriptor_trap(image_t image);
+    image[(ADDR_TRANSITIONS >> 2) + 2 * 2 + 1][15:8] = 8'hC8;
+    image[(ADDR_TRANSITIONS >> 2) + 2 * 6 + 1][15:8] = 8'hC8;
+    image[(ADDR_TRANSITIONS >> 2) + 2 * 3][7:0] = 8'd3;
+    image[(ADDR_TRANSITIONS >> 2) + 2 * 7][7:0] = 8'd2;
+    return image;
+  endfunction
+
   // -------------------------------------------------------------------------
   // bench state of the design
 
@@ -641,15 +653,17 @@ module phmm_tb;
 
   // Template of window k of a pair, with at most one base wrong, and its candidates. One
   // candidate repairs the wrong base, and with ties some candidates repeat an earlier one.
+  // With winner set, a base well inside the window is always wrong and that candidate alone
+  // repairs it.
   function automatic void make_candidates(int pair, int window, int count, bit ties, output template_t bases,
-                                          output logic [255:0] descriptors);
+                                          output logic [255:0] descriptors, input int winner = -1);
     int wrong, repair;
     logic [1:0] truth;
     for (int j = -13; j <= 75; j++) bases[j+13] = genome[pair][64 * window + j + 13];
     wrong = -1;
     truth = '0;
-    if (chance(60)) begin
-      wrong = pick(0, 63);
+    if (winner >= 0 || chance(60)) begin
+      wrong = (winner >= 0) ? pick(4, 47) : pick(0, 63);
       truth = bases[wrong + 13];
       bases[wrong + 13] = truth + 2'(pick(1, 3));
     end
@@ -666,9 +680,13 @@ module phmm_tb;
       else descriptors[16 * c +: 16] = link_descriptor(kind, base, column);
     end
     if (wrong >= 0) begin
-      repair = pick(0, count - 1);
+      repair = (winner >= 0) ? winner : pick(0, count - 1);
       descriptors[16 * repair +: 16] = link_descriptor(2'd1, truth, wrong);
     end
+    if (winner >= 0)
+      for (int c = 0; c < count; c++)
+        if (c != winner && descriptors[16 * c + 14 +: 2] != 2'd0 && descriptors[16 * c +: 6] == 6'(wrong))
+          descriptors[16 * c + 14 +: 2] = 2'd0;
     if (ties)
       for (int c = 1; c < count; c++)
         if (chance(40)) begin
@@ -929,14 +947,14 @@ module phmm_tb;
   localparam int LOSE_SET = 4;
 
   function automatic void send_job(int pair, int window, bit first, int count, bit ties = 0,
-                                   int pairing = PAIRING_GOOD, int lose = LOSE_NONE);
+                                   int pairing = PAIRING_GOOD, int lose = LOSE_NONE, int winner = -1);
     template_t bases;
     logic [255:0] descriptors;
     logic [63:0][31:0] even, odd;
     int other, tag;
     tag = next_tag;
     next_tag = (next_tag + 1) & 255;
-    make_candidates(pair, window, count, ties, bases, descriptors);
+    make_candidates(pair, window, count, ties, bases, descriptors, winner);
     even = window_pulses(2 * pair, window);
     odd = window_pulses(2 * pair + 1, window);
     other = (pair + pick(1, PAIRS - 1)) % PAIRS;
@@ -1011,6 +1029,7 @@ module phmm_tb;
     int ties;
     int pairing;
     int lose;
+    int winner;
   } command_t;
 
   command_t commands[$];
@@ -1025,7 +1044,7 @@ module phmm_tb;
       command = commands.pop_front();
       case (command.op)
         CMD_JOB: send_job(command.pair, command.window, command.first, command.count, command.ties,
-                          command.pairing, command.lose);
+                          command.pairing, command.lose, command.winner);
         CMD_NEXT: send_next(command.pair, command.count, command.ties);
         CMD_READS:
           for (int p = 0; p < pair_total; p++)
@@ -1042,7 +1061,7 @@ module phmm_tb;
 
   task automatic run_command(input int op, input int pair = 0, input int window = 0, input int first = 0,
                              input int count = 16, input int ties = 0, input int pairing = PAIRING_GOOD,
-                             input int lose = LOSE_NONE);
+                             input int lose = LOSE_NONE, input int winner = -1);
     command_t command;
     int ticket;
     command.op = op;
@@ -1053,6 +1072,7 @@ module phmm_tb;
     command.ties = ties;
     command.pairing = pairing;
     command.lose = lose;
+    command.winner = winner;
     commands.push_back(command);
     commands_issued++;
     ticket = commands_issued;
@@ -1060,8 +1080,8 @@ module phmm_tb;
   endtask
 
   task automatic job(input int pair, input int window, input bit first, input int count, input bit ties = 0,
-                     input int pairing = PAIRING_GOOD, input int lose = LOSE_NONE);
-    run_command(CMD_JOB, pair, window, first, count, ties, pairing, lose);
+                     input int pairing = PAIRING_GOOD, input int lose = LOSE_NONE, input int winner = -1);
+    run_command(CMD_JOB, pair, window, first, count, ties, pairing, lose, winner);
   endtask
 
   task automatic next_job(input int pair, input int count = 16, input bit ties = 0);
@@ -1104,6 +1124,9 @@ module phmm_tb;
   bit  score_hold_low = 0;
   int  pulse_beats = 0;
   int  cand_beats = 0;
+  int  pulse_run_limit = 0;
+  int  pulse_run = 0;
+  int  pulse_headers = 0;
 
   initial begin : pulse_driver
     forever begin
@@ -1112,6 +1135,7 @@ module phmm_tb;
       accepted = cb.pulse_valid && cb.pulse_ready;
       if (accepted && pulse_queue.size() > 0) begin
         if (pulse_queue[0].kind == BEAT_BAD_HEADER) expected_errors[ERR_PULSE_HEADER] = 1'b1;
+        if (pulse_queue[0].kind == BEAT_HEADER) pulse_headers++;
         void'(pulse_queue.pop_front());
         pulse_beats++;
       end
@@ -1120,13 +1144,15 @@ module phmm_tb;
         pulse_queue.delete();
         pulse_valid = 1'b0;
       end else if (pulse_valid && !accepted) begin
-      end else if (pulse_queue.size() > 0 && int'(next_random(rng_pulse) % 100) >= pulse_gap_percent) begin
+      end else if (pulse_queue.size() > 0 && !(pulse_run_limit > 0 && pulse_run >= pulse_run_limit)
+                   && int'(next_random(rng_pulse) % 100) >= pulse_gap_percent) begin
         pulse_valid = 1'b1;
         pulse_data = pulse_queue[0].data;
       end else begin
         pulse_valid = 1'b0;
         pulse_data = {2{next_random(rng_pulse)}};
       end
+      pulse_run = pulse_valid ? pulse_run + 1 : 0;
     end
   end
 
@@ -1178,6 +1204,16 @@ module phmm_tb;
   logic [31:0] previous_data = '0;
   bit  ready_pending = 0;
 
+  // Pulse link with a gap after every fifth beat. A ring read and a window write on one macro
+  // hold the link for one cycle, which its buffer absorbs, and the gap drains the buffer again
+  // before the next collision. pulse_ready must then stay high while the ring has room. The
+  // windows in the ring are bounded by the headers sent since the ring was last empty, less
+  // two for every job reported since.
+  bit  pulse_ready_rule = 0;
+  int  rule_headers = 0;
+  int  rule_jobs = 0;
+  int  pulse_ready_drops = 0;
+
   initial begin : core_monitor
     forever begin
       bit in_reset;
@@ -1221,6 +1257,12 @@ module phmm_tb;
           fail($sformatf("links not ready %0d cycles after the core reset was released", core_release_samples));
           ready_pending = 0;
         end
+      end
+
+      if (pulse_ready_rule && !in_reset && !ready_pending && cb.pulse_ready !== 1'b1
+          && (pulse_headers - rule_headers) - 2 * (jobs_reported - rule_jobs) <= 31) begin
+        pulse_ready_drops++;
+        if (pulse_ready_drops == 1) fail("pulse_ready fell with room in the ring and gaps in the pulse stream");
       end
 
       if (checks_on && !in_reset) begin
@@ -1859,7 +1901,7 @@ module phmm_tb;
     for (int k = 0; k < 8; k++) next_job(k % PAIRS, 16);
     wait_first_words(2);
     get_random_image(image);
-    load_image(image);
+    load_image(descriptor_trap(image));
     commit(1, accepted, 1);
     commit(0, accepted);
     apb_write(ADDR_MATCH, 32'h0102_0304);
@@ -1873,7 +1915,7 @@ module phmm_tb;
     score_hold_low = 1;
     wait_cycles(1200);
     get_random_image(image);
-    load_image(image);
+    load_image(descriptor_trap(image));
     commit(1, accepted, 1);
     commit(0, accepted, 1);
     apb_write(ADDR_MATCH, 32'h0504_0302);
@@ -1887,7 +1929,7 @@ module phmm_tb;
       for (int k = 0; k < 7; k++) next_job((round * 7 + k) % PAIRS, 16);
       wait_first_words(2);
       get_random_image(image);
-    load_image(image);
+      load_image(descriptor_trap(image));
       wait_cycles(pick(0, 256));
       commit(1, accepted);
       wait_applied();
@@ -2091,6 +2133,45 @@ module phmm_tb;
       wait_reported(2000);
       wait_cycles(pick(1, 200));
     end
+
+    winner_sweep(18, 19);
+  endtask
+
+  // Every candidate index wins one job of a clean read, and the pair's next job starts from
+  // that tile's read-back exit column. Two pairs take turns, so that each write-back ends
+  // during the other pair's job. The reads of the edge pair begin with twelve extra pulses, so
+  // that every window's best path runs down the band's lowest diagonal, from exit slot 0 to
+  // entry slot 0, and the first window's path passes cells whose predecessors are impossible.
+  // The centre pair's path is the main diagonal. The pulse stream has a gap after every fifth
+  // beat.
+  task automatic winner_sweep(input int pair_edge, input int pair_centre);
+    clear_forced(pair_edge);
+    clear_forced(pair_centre);
+    for (int n = 0; n < 9 * 64; n++) begin
+      forced[2 * pair_edge][n] = (n < 12) ? EV_INSERT : EV_MATCH;
+      forced[2 * pair_edge + 1][n] = (n < 12) ? EV_INSERT : EV_MATCH;
+      forced[2 * pair_centre][n] = EV_MATCH;
+      forced[2 * pair_centre + 1][n] = EV_MATCH;
+    end
+    new_reads(pair_edge);
+    new_reads(pair_centre);
+    wait_reported();
+
+    pulse_run_limit = 5;
+    rule_headers = pulse_headers;
+    rule_jobs = jobs_reported;
+    pulse_ready_rule = 1;
+    for (int window = 0; window < 8; window++) begin
+      job(pair_edge, window, window == 0, 16, 0, PAIRING_GOOD, LOSE_NONE, window);
+      job(pair_centre, window, window == 0, 16, 0, PAIRING_GOOD, LOSE_NONE, window + 8);
+    end
+    job(pair_edge, 8, 0, 16);
+    job(pair_centre, 8, 0, 16);
+    wait_reported();
+    pulse_ready_rule = 0;
+    pulse_run_limit = 0;
+    next_window[pair_edge] = 9;
+    next_window[pair_centre] = 9;
   endtask
 
   // -------------------------------------------------------------------------
