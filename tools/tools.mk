@@ -51,11 +51,11 @@ EQCHECK_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib
   SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 
-$(EQCHECK_DIR)/eqcheck.pass: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py
+$(EQCHECK_DIR)/eqcheck.pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job.py
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	@echo "equivalence of $(EQCHECK_NETLIST) against the RTL, logs in $(EQCHECK_DIR)"
-	@python3 tools/eqcheck_job.py --netlist $(EQCHECK_NETLIST) --top $(BLOCK) \
+	@echo "equivalence of $(EQUIV_NETLIST) against the RTL, logs in $(EQCHECK_DIR)"
+	@python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --top $(BLOCK) \
 	  --out $(EQCHECK_DIR)/in/net.v --job $(EQCHECK_DIR)/job.yaml \
 	  --libs "$(EQCHECK_LIBS)" --remove-port scan_out --hold scan_en=0 \
 	  --clock clk --ignore-cell TAPCELL_ASAP7_75t_R --wall $(EQCHECK_TIMEOUT) --threads $(EQCHECK_THREADS)
@@ -69,3 +69,17 @@ $(EQCHECK_DIR)/eqcheck.pass: $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_j
 	  tail -5 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status (only 0 is a pass)"; exit 1; fi
 	touch $@
+
+# tool-neutral names that the rest of the project uses
+LAYOUT_RUN = $(LAYPNR_RUN)
+SIMULATOR = $(POPPY)
+SIM_COMMAND = $(POPPY_SIM)
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
+
+.PHONY: check-tools equivalence-run
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command >/dev/null || { echo "missing on this machine: $$command"; exit 1; }; \
+	done
+
+equivalence-run: $(EQCHECK_DIR)/eqcheck.pass
