@@ -45,7 +45,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: synth synth-all eqcheck early early-tile early-top check signoff
+.PHONY: synth synth-all equivalence early early-tile early-top check signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -55,9 +55,9 @@ synth-all:
 
 # equivalence of the last netlist of the CI flow, the tile after global
 # placement, against its RTL
-EQCHECK_NETLIST ?= $(PLACED_NETLIST)
-eqcheck:
-	$(MAKE) BLOCK=phmm_tile $(BUILD)/phmm_tile/eqcheck/eqcheck.pass
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+equivalence:
+	$(MAKE) BLOCK=phmm_tile equivalence-run
 
 # constraints and taps of every level before routing: the tile on its placed
 # layout, the top on its synthesized netlist
@@ -82,7 +82,7 @@ signoff:
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_tile.toml
 	$(MAKE) BLOCK=phmm_top final
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_top.toml
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) BLOCK=phmm_tile check-floorplan
 	$(MAKE) BLOCK=phmm_top check-floorplan
 	$(MAKE) check-floorplan-bad

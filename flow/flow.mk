@@ -1,9 +1,9 @@
 # Layout stages of both levels: make floorplan|place|picture BLOCK=phmm_tile|phmm_top
-# Included by the root Makefile after tools/tools.mk, whose LAYPNR_RUN runs
+# Included by the root Makefile after tools/tools.mk, whose LAYOUT_RUN runs
 # the layout scripts.
 
-ifeq ($(LAYPNR_RUN),)
-$(error LAYPNR_RUN is not set: include tools/tools.mk before flow/flow.mk)
+ifeq ($(LAYOUT_RUN),)
+$(error LAYOUT_RUN is not set: include tools/tools.mk before flow/flow.mk)
 endif
 
 OPENROAD ?= openroad
@@ -37,7 +37,7 @@ LAYOUT_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 # Runs one stage script; its log stays in the block's logs folder.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	$(LAYOUT_ENV) $(LAYPNR_RUN) flow/$(BLOCK)/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(BLOCK)/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(BLOCK) $(1): failed, log in $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
 	@grep -h "^pins:\|^spine \|^rows:\|^endpoints:\|^scan\|^clock gates:\|utilization\|^supply pins:\|^macros:\|^worst slack\|^tns" \
 	  $(LAYOUT_DIR)/logs/$(1).log || true
@@ -49,7 +49,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
 picture: $(LAYOUT_DIR)/floorplan.png $(LAYOUT_DIR)/place.png
 cts eco:
-	$(LAYOUT_ENV) $(LAYPNR_RUN) flow/$(BLOCK)/$@.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(BLOCK)/$@.tcl
 
 $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) constraints/phmm_common.sdc $(FLOW_SETTINGS) \
     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pin_order.tcl $(TOP_INPUTS_$(BLOCK))
@@ -88,10 +88,10 @@ $(TILE_VIEWS)/phmm_tile_%.lib: $(BUILD)/phmm_tile/place.odb flow/phmm_tile/abstr
 
 .PHONY: abstract-lef abstract-lib
 abstract-lef:
-	$(LAYOUT_ENV) VIEW_CORNER=none $(LAYPNR_RUN) flow/phmm_tile/abstract.tcl \
+	$(LAYOUT_ENV) VIEW_CORNER=none $(LAYOUT_RUN) flow/phmm_tile/abstract.tcl \
 	  > $(LAYOUT_DIR)/logs/abstract_lef.log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/abstract_lef.log; exit 1; }
 abstract-lib:
-	$(LAYOUT_ENV) VIEW_CORNER=$(VIEW_CORNER) PHMM_TIMING_VIEWS=1 $(LAYPNR_RUN) flow/phmm_tile/abstract.tcl \
+	$(LAYOUT_ENV) VIEW_CORNER=$(VIEW_CORNER) PHMM_TIMING_VIEWS=1 $(LAYOUT_RUN) flow/phmm_tile/abstract.tcl \
 	  > $(LAYOUT_DIR)/logs/abstract_$(VIEW_CORNER).log 2>&1 || { tail -30 $(LAYOUT_DIR)/logs/abstract_$(VIEW_CORNER).log; exit 1; }
 
 # floorplan and scan check on the placed layout

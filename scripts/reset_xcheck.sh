@@ -18,8 +18,8 @@ make_value() {
   make -s --no-print-directory --eval 'print-value-%: ; @echo $($*)' "print-value-$1" 2>/dev/null | tail -1
 }
 
-simulator=$(make_value POPPY)
-sim_command=$(make_value POPPY_SIM)
+simulator=$(make_value SIMULATOR)
+sim_command=$(make_value SIM_COMMAND)
 [ -n "$simulator" ] && [ -n "$sim_command" ] || fail "no simulator command in tools/tools.mk"
 command -v "$simulator" >/dev/null || fail "simulator '$simulator' not found"
 command -v python3 >/dev/null || fail "python3 not found"
