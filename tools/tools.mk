@@ -28,6 +28,8 @@ SYNTH_MACRO_LIBS_phmm_top = \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
   $(wildcard $(TILE_SLOW_LIB))
 SYNTH_BLACKBOXES_phmm_top = phmm_tile
+SYNTH_SETTINGS = $(GATESYN) threads $(SYNTH_THREADS) macros $(SYNTH_MACRO_LIBS_$(BLOCK)) \
+  blackboxes $(SYNTH_BLACKBOXES_$(BLOCK))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
