@@ -21,7 +21,8 @@ TILE_UNITS = $(filter-out rtl/phmm_pkg.sv rtl/phmm_clock_gate.sv rtl/phmm_tile.s
 SYNTH_FILES = $(filter-out rtl/macro_models/%,$(if $(filter phmm_top,$(BLOCK)),\
   $(filter-out $(TILE_UNITS),$(call DESIGN_FILES,phmm_top)),$(call DESIGN_FILES,$(BLOCK))))
 SYNTH_INPUTS = $(SYNTH_FILES) $(SYNTH_SDC) constraints/phmm_common.sdc tools/synth.tcl \
-  tools/tools.mk $(wildcard $(TILE_SLOW_LIB))
+  $(SYNTH_DIR)/settings.txt $(SYNTH_VIEWS_$(BLOCK))
+SYNTH_VIEWS_phmm_top = $(wildcard $(TILE_SLOW_LIB))
 
 # views of the hardened tile, as the top reads them
 TILE_VIEWS = $(BUILD)/phmm_tile/views
@@ -38,12 +39,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# The settings of the synthesis run count by their values, not by the file
+# that holds them.
 $(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@echo '$(SYNTH_SETTINGS)' > $(SYNTH_DIR)/settings.txt
 	$(call content_stamp,$(SYNTH_INPUTS))
 	@printf '%s\n' $(SYNTH_FILES) > $(SYNTH_DIR)/files.f
 
 include tools/tools.mk
 include flow/flow.mk
+include $(filter-out flow/flow.mk,$(wildcard flow/*.mk)) $(wildcard scripts/*.mk)
 
 .PHONY: synth synth-all equivalence early early-tile early-top check signoff
 

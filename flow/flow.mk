@@ -18,7 +18,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_COMMON = $(wildcard flow/common/*.tcl)
 FLOW_SETTINGS = $(FLOW_COMMON) flow/$(BLOCK)/setup.tcl
 
-# views of the placed tile that the top reads
+# views of the routed tile that the top reads
 TILE_LEF = $(TILE_VIEWS)/phmm_tile.lef
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/phmm_tile_$(corner).lib)
 TOP_INPUTS_phmm_top = $(TILE_LEF) $(TILE_SLOW_LIB)
@@ -35,21 +35,26 @@ LAYOUT_ENV = BLOCK=$(BLOCK) BUILD_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
   TILE_VIEWS=$(TILE_VIEWS)
 
 # Runs one stage script; its log stays in the block's logs folder.
+# A level's own script of a stage goes first, else the common one.
+stage_script = $(firstword $(wildcard flow/$(BLOCK)/$(1).tcl) flow/common/$(1).tcl)
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(BLOCK)/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	$(LAYOUT_ENV) $(LAYOUT_RUN) $(call stage_script,$(1)) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(BLOCK) $(1): failed, log in $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
-	@grep -h "^pins:\|^spine \|^rows:\|^endpoints:\|^scan\|^clock gates:\|utilization\|^supply pins:\|^macros:\|^worst slack\|^tns" \
+	@grep -h "^pins:\|^spine \|^rows:\|^endpoints:\|^scan\|^clock gates:\|utilization\|^supply pins:\|^macros:\|^worst slack\|^tns\|^eco:\|^routing:" \
 	  $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan place picture views check-floorplan check-floorplan-bad cts eco
+.PHONY: floorplan place cts grt route eco final picture views check-floorplan check-floorplan-bad
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
+cts: $(LAYOUT_DIR)/cts.odb
+grt: $(LAYOUT_DIR)/grt.odb
+route: $(LAYOUT_DIR)/route.odb
+eco: $(LAYOUT_DIR)/eco.odb
+final: $(LAYOUT_DIR)/final.odb
 picture: $(LAYOUT_DIR)/floorplan.png $(LAYOUT_DIR)/place.png
-cts eco:
-	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(BLOCK)/$@.tcl
 
 $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) constraints/phmm_common.sdc $(FLOW_SETTINGS) \
     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pin_order.tcl $(TOP_INPUTS_$(BLOCK))
@@ -57,6 +62,20 @@ $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) constraints/phmm_comm
 
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb flow/$(BLOCK)/place.tcl flow/$(BLOCK)/scan.tcl
 	$(call layout_stage,place)
+
+# stages after placement: each restarts from the database of the one before
+ROUTE_COMMON = flow/common/platform.tcl flow/common/timing.tcl flow/$(BLOCK)/setup.tcl
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb $(call stage_script,cts) $(ROUTE_COMMON)
+	$(call layout_stage,cts)
+$(LAYOUT_DIR)/grt.odb: $(LAYOUT_DIR)/cts.odb $(call stage_script,grt)
+	$(call layout_stage,grt)
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/grt.odb $(call stage_script,route)
+	$(call layout_stage,route)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb $(call stage_script,eco)
+	$(call layout_stage,eco)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb $(call stage_script,final)
+	$(call layout_stage,final)
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
 
 $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/floorplan.v: $(LAYOUT_DIR)/floorplan.odb
 $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.tsv: $(LAYOUT_DIR)/place.odb
@@ -75,14 +94,14 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def flow/picture.tcl
 	  > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_$*.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
-# views of the placed tile, one session a corner, from the SDC without a driving cell
+# views of the routed tile, one session a corner, from the SDC without a driving cell
 views: $(TILE_LEF) $(TILE_LIBS)
 
-$(TILE_LEF): $(BUILD)/phmm_tile/place.odb flow/phmm_tile/abstract.tcl
+$(TILE_LEF): $(BUILD)/phmm_tile/final.odb flow/phmm_tile/abstract.tcl
 	@mkdir -p $(TILE_VIEWS) $(BUILD)/phmm_tile/logs
 	$(MAKE) --no-print-directory BLOCK=phmm_tile abstract-lef
 
-$(TILE_VIEWS)/phmm_tile_%.lib: $(BUILD)/phmm_tile/place.odb flow/phmm_tile/abstract.tcl
+$(TILE_VIEWS)/phmm_tile_%.lib: $(BUILD)/phmm_tile/final.odb flow/phmm_tile/abstract.tcl
 	@mkdir -p $(TILE_VIEWS) $(BUILD)/phmm_tile/logs
 	$(MAKE) --no-print-directory BLOCK=phmm_tile VIEW_CORNER=$* abstract-lib
 

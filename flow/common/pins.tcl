@@ -55,6 +55,32 @@ proc nearest_track {layer_name axis coordinate used} {
   return $best
 }
 
+# Marks the tracks of a layer that a set of straps covers, with a clearance,
+# as taken, so that no pin lands beside a strap closer than the wide-metal
+# spacing allows. Each strap pair is two straps of one width at one spacing,
+# repeated at a pitch from an offset, in microns along the axis.
+proc block_strap_tracks {layer_name axis width spacing pitch offset extent clearance} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  if {![info exists ::pins_used]} {
+    set ::pins_used [dict create]
+  }
+  set blocked 0
+  for {set start $offset} {$start < $extent} {set start [expr {$start + $pitch}]} {
+    set low [expr {($start - $clearance) * $dbu}]
+    set high [expr {($start + 2 * $width + $spacing + $clearance) * $dbu}]
+    foreach track $tracks {
+      if {$track >= $low && $track <= $high} {
+        dict set ::pins_used $layer_name,$track 1
+        incr blocked
+      }
+    }
+  }
+  puts "pins: $blocked tracks of $layer_name kept clear of the straps"
+}
+
 # Places pins evenly along one die edge between two coordinates in microns
 # (x on the north and south edges, y on the west and east ones), in the order
 # given. Consecutive pins alternate between the given layers, which must run

@@ -36,3 +36,23 @@ proc report_stage_timing {stage {path_count 10}} {
   puts [read $in]
   close $in
 }
+
+# Insertion delay and skew of the built tree at each corner
+proc report_clock_tree_summary {stage} {
+  set report $::env(BUILD_DIR)/reports/$stage.clock.rpt
+  set channel [open $report w]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    puts $channel "corner $name"
+    foreach command [list "report_clock_latency -corner $name -digits 1" \
+                       "report_clock_skew -setup -corner $name -digits 1" \
+                       "report_clock_skew -hold -corner $name -digits 1"] {
+      with_output_to_variable text {eval $command}
+      puts $channel $text
+    }
+  }
+  close $channel
+  set in [open $report]
+  puts [read $in]
+  close $in
+}

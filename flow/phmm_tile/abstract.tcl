@@ -8,7 +8,7 @@ set view_corner $::env(VIEW_CORNER)
 
 if {$view_corner eq "none"} {
   read_platform $corner $macro_names
-  load_stage place
+  load_stage final
   write_abstract_lef -bloat_occupied_layers $views/phmm_tile.lef
   exit
 }
@@ -16,12 +16,11 @@ if {$view_corner eq "none"} {
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output. The SDC is read without its driving cell (the
 # environment sets PHMM_TIMING_VIEWS), which the view would else count into
-# every arc.
+# every arc. The view carries the routed tile's clock tree and wires.
 set liberty_corner [dict get {slow SS typical TT fast FF} $view_corner]
 read_platform $liberty_corner $macro_names
-load_stage place
-read_constraints $::env(SDC_FILE)
+load_stage final
+read_constraints_built $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_timing_model -library_name phmm_tile_$view_corner -cell_name phmm_tile $views/phmm_tile_$view_corner.lib

@@ -1,3 +1,39 @@
-# Clock tree: not run yet
+# phmm_tile clock tree and the repairs behind it
 
-error "the clock tree stage is not written yet: the flow ends at placement"
+source [file join [file dirname [info script]] setup.tcl]
+
+read_views
+load_stage place
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+read_constraints_built $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage_timing cts_tree
+
+# repairs
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+report_utilization "after the clock tree"
+
+# checks
+global_connect
+check_supply_pins
+save_stage cts 1
+
+# timing
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_tree_summary cts
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing cts_func

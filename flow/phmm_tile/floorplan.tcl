@@ -20,6 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # pins
 source $block_dir/pin_order.tcl
+block_strap_tracks M5 x {*}$m5_straps $width $strap_clearance
 set middle [expr {$width / 2}]
 place_pins_along north $pin_order_west $pin_layers $pin_margin [expr {$middle - $pin_gap}] $pin_length
 place_pins_along north [list $pin_anchor] M5 [expr {$middle - 0.1}] [expr {$middle + 0.1}] $pin_length

@@ -23,6 +23,12 @@ set target_utilization 62.0
 set utilization_tolerance 1.0
 set target_aspect 1.2
 
+# power straps on M5: width, spacing, pitch and offset (um)
+# Pins on M5 keep 0.1 um from them, because the wide straps need more than
+# the layer's plain spacing.
+set m5_straps {0.12 0.072 5.4 0.3}
+set strap_clearance 0.1
+
 # pins
 set pin_edge north
 set pin_layers {M5 M3}
@@ -54,3 +60,48 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set place_density 0.68
 set place_seed 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# corners of the repairs after placement
+set repair_corners {slow SS fast FF}
+
+# clock tree
+# The tree starts at the thirteen gates in the top rows and must reach every
+# register within 200 ps at SS. Estimates use M5's resistance, since the
+# platform's default for clock wires (51 ohm/um) is nearly three times what
+# the upper layers give.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_estimate_layer M5
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# timing repair margins (ps)
+# Hold in the tile read 4 to 6 ps worse in flat timing than in the block
+# alone, so the tile keeps 10 ps.
+set setup_margin 10
+set hold_margin 10
+
+proc read_views {} {
+  read_platform_corners $::repair_corners $::macro_names
+}
+
+# global routing
+# Capacity kept back on each layer for the detailed router: M2 loses most to
+# the rail vias and pin access.
+set route_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.3 M6 0.3}
+set route_seed 0
+# Fillers of each threshold voltage, since a gap takes the implant of its row.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {xp5 {} } {
+    lappend filler_cells FILLER${size}_ASAP7_75t_$vt
+  }
+  foreach size {x1 x2 x4 x6 x10} {
+    lappend filler_cells DECAP${size}_ASAP7_75t_$vt
+  }
+}
+
+# routed ECO margins (ps): the ECO runs when the extracted wires miss these
+set eco_setup_margin 0
+set eco_hold_margin 2

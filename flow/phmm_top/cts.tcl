@@ -1,3 +1,120 @@
-# Clock tree: not run yet
+# phmm_top clock tree and the repairs behind it
 
-error "the clock tree stage is not written yet: the flow ends at placement"
+source [file join [file dirname [info script]] setup.tcl]
+
+read_views
+load_stage place
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# memories off the tree
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $memory_masters} {
+    set pin [$inst findITerm $memory_clock_pin]
+    lappend memories [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+puts "clock tree: [llength $memories] memories taken off the clock"
+
+# clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
+
+# memories onto the nearest leaf net of the register tree
+# A leaf net qualifies if buffers alone lead up to the memory's own clock net,
+# so that a memory on the free clock never lands behind a clock gate.
+proc tree_root_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+  }
+}
+
+foreach entry $memories {
+  lassign $entry inst clock_net
+  set clock_name [$clock_net getName]
+  set pin [$inst findITerm $memory_clock_pin]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      continue
+    }
+    set root [tree_root_of $net]
+    if {$root eq "" || [$root getName] ne $clock_name} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register leaf net under $clock_name for [$inst getName]"
+  }
+  $pin connect $best
+  puts "clock tree: [$inst getName] on [$best getName] under $clock_name, driver [expr {$best_distance / 1000.0}] um away"
+}
+
+read_constraints_built $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage_timing cts_tree
+report_clock_tree_summary cts_tree
+
+# repairs
+# scan_mode stays at 0 in setup repair, as at placement, because a free
+# scan_mode makes the reset bypass a path into every register.
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_mode]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+report_utilization "after the clock tree"
+
+# checks
+global_connect
+check_supply_pins
+save_stage cts 1
+
+# timing
+estimate_parasitics -placement
+report_stage_timing cts
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+report_stage_timing cts_func

@@ -116,3 +116,52 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# corners of the repairs after placement, with the tile's view of each
+set repair_corners {slow SS fast FF}
+
+proc read_views {} {
+  set libs {}
+  foreach {name corner} $::repair_corners {
+    set view [dict get {SS slow TT typical FF fast} $corner]
+    dict set libs $name [list $::tile_views/phmm_tile_$view.lib]
+  }
+  read_platform_corners $::repair_corners $::macro_names [list $::tile_lef] $libs
+}
+
+# clock tree
+# The clock enters mid-south and reaches tiles up to 420 um away. Its sinks
+# are the top's registers and the sixteen tiles, whose views carry their own
+# tree. The SRAMs leave the tree while it is built and join the register
+# tree's nearest leaf net after, so that they are clocked with the registers
+# that they talk to rather than balanced with the tiles.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_estimate_layer M5
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 25
+set memory_masters {fakeram_256x64 fakeram7_64x256}
+set memory_clock_pin clk
+
+# timing repair margins (ps)
+set setup_margin 10
+set hold_margin 8
+
+# global routing
+set route_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+set route_seed 0
+# Fillers of each threshold voltage, since a gap takes the implant of its row.
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach size {xp5 {} } {
+    lappend filler_cells FILLER${size}_ASAP7_75t_$vt
+  }
+  foreach size {x1 x2 x4 x6 x10} {
+    lappend filler_cells DECAP${size}_ASAP7_75t_$vt
+  }
+}
+
+# routed ECO margins (ps)
+set eco_setup_margin 0
+set eco_hold_margin 2

@@ -1,0 +1,45 @@
+# Timing ECO on the routed database of every level: repairs on the extracted
+# wires, then only the touched nets are routed again
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] $::env(BLOCK) setup.tcl]
+
+read_views
+load_stage route
+read_constraints_built $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $clock_estimate_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage_timing eco_before
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "eco: routed setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
+
+# repairs
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/reports/eco.drc.rpt -or_seed $route_seed -verbose 1
+  extract_parasitics -for_timing -ext_model_file $rules
+} else {
+  puts "eco: nothing to repair"
+}
+
+# checks
+check_placement
+global_connect
+check_supply_pins
+save_stage eco 1
+
+report_stage_timing eco
+report_clock_tree_summary eco

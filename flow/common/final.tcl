@@ -1,0 +1,19 @@
+# Fillers and the final database, DEF and netlist of every level
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] $::env(BLOCK) setup.tcl]
+
+read_views
+load_stage eco
+
+filler_placement $filler_cells
+global_connect
+check_placement
+check_supply_pins
+report_utilization "final"
+
+set build $::env(BUILD_DIR)
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+puts "saved stage final in $build"
