@@ -45,7 +45,7 @@ define layout_stage
 	  $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan place cts grt route eco final picture views check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts grt route eco final picture views check-floorplan check-floorplan-bad check-floorplan-bad-top
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
@@ -117,15 +117,35 @@ abstract-lib:
 CHECK_LEFS_phmm_top = $(PICTURE_LEFS_phmm_top)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_VIEWS=$(TILE_VIEWS) CHECK_LEFS="$(CHECK_LEFS_$(BLOCK))"
 
-check-floorplan: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/floorplan.def scripts/check_floorplan.tcl
-	$(CHECK_ENV) CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(LAYOUT_DIR)/place.def CHECK_SIZE_DEF=$(LAYOUT_DIR)/floorplan.def \
+# CHECK_STAGE=final checks the routed layout.
+CHECK_STAGE ?= place
+check-floorplan: $(LAYOUT_DIR)/$(CHECK_STAGE).def $(LAYOUT_DIR)/floorplan.def scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(LAYOUT_DIR)/$(CHECK_STAGE).def CHECK_SIZE_DEF=$(LAYOUT_DIR)/floorplan.def \
 	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-# The bad case must fail the check: this target passes only if the check runs
-# and finds faults (exit 1), not if it passes or cannot run.
+# The bad cases must fail the check, each on exactly the rules that its
+# README lists: this target passes only if the check runs and finds those
+# faults (exit 1), not if it passes, cannot run or fails elsewhere.
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+FLOORPLAN_BAD_RULES_phmm_tile = aspect utilization pins layers scan_en scan
+FLOORPLAN_BAD_RULES_phmm_top = wires supply channels chain_end record
+
+define check_floorplan_bad
+	@mkdir -p $(BUILD)/floorplan_bad
+	@$(CHECK_ENV) CHECK_LEFS="$(CHECK_LEFS_$(1))" CHECK_BLOCK=$(1) CHECK_DEF=$(FLOORPLAN_BAD)/$(1).def \
+	  CHECK_SIZE_DEF=$(FLOORPLAN_BAD)/$(1).def timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit \
+	  scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad/$(1).log 2>&1; status=$$?; \
+	  grep "^FAIL\|^check_floorplan" $(BUILD)/floorplan_bad/$(1).log; \
+	  found=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_bad/$(1).log | sort -u | tr '\n' ' '); \
+	  wanted=$$(printf '%s\n' $(FLOORPLAN_BAD_RULES_$(1)) | sort -u | tr '\n' ' '); \
+	  if [ $$status -eq 1 ] && [ "$$found" = "$$wanted" ]; then echo "check_floorplan failed the bad case $(1) on {$$found}, as it must"; \
+	  else echo "check_floorplan ended with $$status on the bad case $(1), failing {$$found} where it must fail {$$wanted} with 1"; exit 1; fi
+endef
+
+# The top's case reads the routed tile's abstract, so CI, which lays out the
+# tile through placement only, runs the tile's case alone.
 check-floorplan-bad:
-	@$(CHECK_ENV) CHECK_BLOCK=phmm_tile CHECK_DEF=tests/cases/floorplan_bad/phmm_tile.def \
-	  CHECK_SIZE_DEF=tests/cases/floorplan_bad/phmm_tile.def \
-	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "check_floorplan failed the bad case, as it must"; \
-	  else echo "check_floorplan ended with $$status on the bad case, where it must fail with 1"; exit 1; fi
+	$(call check_floorplan_bad,phmm_tile)
+
+check-floorplan-bad-top: $(TILE_LEF)
+	$(call check_floorplan_bad,phmm_top)

@@ -1,8 +1,9 @@
-# Floorplan and scan check of a placed level, run by OpenROAD on its DEF
+# Floorplan, wiring and scan check of a placed or routed level, run by OpenROAD on its DEF
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set failures {}
 set passes 0
+set skips {}
 
 proc fail {check message} {
   lappend ::failures "$check: $message"
@@ -12,6 +13,16 @@ proc pass {check message} {
   incr ::passes
   puts "pass $check: $message"
 }
+proc skip {check message} {
+  lappend ::skips $check
+  puts "SKIP $check: $message"
+}
+proc figure {name value} {
+  puts "FIGURE $name $value"
+}
+
+# the modules whose first flop no scan chain may end on
+set synchronizer_files {rtl/phmm_sync2.sv rtl/phmm_reset_sync.sv}
 
 if {[catch {
   set block_name $::env(CHECK_BLOCK)
@@ -48,9 +59,13 @@ proc run_checks {} {
   if {![regexp -line {^top_layer\s*=\s*"M(\d+)"} $text -> limit]} {
     error "no top_layer in $limits_file"
   }
+  if {![regexp -line {^top_supply_layer\s*=\s*"M(\d+)"} $text -> supply_limit]} {
+    error "no top_supply_layer in $limits_file"
+  }
 
   check_outline $block $die $core $dbu
   check_pins $block $die $limit
+  check_wires $block $limit $supply_limit
   check_macros $block $dbu
   check_scan $block
 }
@@ -99,6 +114,8 @@ proc check_outline {block die core dbu} {
   set core_area [expr {[$core dx] * double([$core dy])}]
   set utilization [expr {100.0 * $cells / $core_area}]
   set placed [expr {100.0 * ($cells + $added) / $core_area}]
+  figure utilization_pct [format %.2f $utilization]
+  figure utilization_with_added_cells_pct [format %.2f $placed]
   if {abs($utilization - $::target_utilization) > $::utilization_tolerance} {
     fail utilization [format "%.2f%% of the core for the scan netlist, not %.1f%% within %.1f points" $utilization $::target_utilization $::utilization_tolerance]
   } else {
@@ -182,16 +199,114 @@ proc check_pins {block die limit} {
   } else {
     pass layers "the flow routes signals up to $::max_signal_layer"
   }
-  set wired 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      incr wired
+}
+
+# wires and vias
+# The metal number of a layer: M1 is 1, a routing layer above M9 (Pad) counts
+# as 99, and anything else as 0.
+proc metal_level {layer} {
+  if {[regexp {^M(\d+)$} [$layer getName] -> number]} {
+    return $number
+  }
+  if {[$layer getType] eq "ROUTING"} {
+    return 99
+  }
+  return 0
+}
+
+proc level_name {level} {
+  return [expr {$level == 99 ? "a layer above M9" : "M$level"}]
+}
+
+proc wire_top {decoder wire} {
+  set top 0
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set level [metal_level [[$decoder getTechVia] getTopLayer]]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set level [metal_level [[$decoder getVia] getTopLayer]]
+    } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set level [metal_level [$decoder getLayer]]
+    } else {
+      continue
+    }
+    set top [expr {max($top, $level)}]
+  }
+  return $top
+}
+
+proc special_wire_top {net} {
+  set top 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set level [metal_level [$via getTopLayer]]
+      } else {
+        set level [metal_level [$box getTechLayer]]
+      }
+      set top [expr {max($top, $level)}]
     }
   }
-  if {$wired} {
-    fail layers "$wired signal nets have wires, whose layers this check does not read yet"
+  return $top
+}
+
+# Nets with routing in the DEF's NETS section, counted in the text, so that
+# routing that the reader dropped cannot pass as an unrouted layout.
+proc routed_in_def {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nNETS " $text]
+  if {$start < 0} {
+    return 0
+  }
+  set stop [string first "\nEND NETS" $text $start]
+  if {$stop < 0} {
+    error "no END NETS in $path"
+  }
+  return [regexp -all {\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s} [string range $text $start $stop]]
+}
+
+proc check_wires {block limit supply_limit} {
+  set decoder [odb::dbWireDecoder]
+  set routed 0
+  set high {}
+  set high_supply {}
+  foreach net [$block getNets] {
+    set top [special_wire_top $net]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr routed
+      set top [expr {max($top, [wire_top $decoder $wire])}]
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      if {$top > $supply_limit} {
+        lappend high_supply "[$net getName] up to [level_name $top]"
+      }
+    } elseif {$top > $limit} {
+      lappend high "[$net getName] ([string tolower [$net getSigType]]) up to [level_name $top]"
+    }
+  }
+  set written [routed_in_def $::env(CHECK_DEF)]
+  if {$written != $routed} {
+    fail wires "the DEF routes $written nets, but $routed were read with wires"
+  } elseif {!$routed} {
+    skip wires "the layout has no routed nets yet, so only the pins' layers were checked"
+  } elseif {[llength $high]} {
+    fail wires "[llength $high] signal or clock nets above M$limit, such as [lrange $high 0 4]"
   } else {
-    pass layers "no signal wires in this layout"
+    pass wires "all $routed routed signal and clock nets on M$limit or below"
+  }
+  if {[llength $high_supply]} {
+    fail supply "[llength $high_supply] supply nets above M$supply_limit: $high_supply"
+  } else {
+    pass supply "supply wiring on M$supply_limit or below"
   }
 }
 
@@ -279,10 +394,15 @@ proc check_macros {block dbu} {
     for {set i 1} {$i < [llength $row]} {incr i} {
       set gap [expr {([lindex $row $i 0] - [lindex $row [expr {$i - 1}] 1]) / double($dbu)}]
       set widest [expr {max($widest, $gap)}]
+      set narrowest [expr {[info exists narrowest] ? min($narrowest, $gap) : $gap}]
       if {$gap <= 0 || $gap > $::max_channel} {
         lappend faults [format "%.3f um between %s and %s" $gap [lindex $row [expr {$i - 1}] 2] [lindex $row $i 2]]
       }
     }
+  }
+  if {[info exists narrowest]} {
+    figure channel_max_um [format %.3f $widest]
+    figure channel_min_um [format %.3f $narrowest]
   }
   if {[dict size $rows] != 2} {
     fail channels "tiles stand in [dict size $rows] rows, not 2"
@@ -315,10 +435,10 @@ proc scan_sinks {net depth inverted} {
       lappend sinks [list latch $inst $inverted]
     } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> segment]} {
       lappend sinks [list block [list $inst $segment] $inverted]
-    } elseif {$depth < 64 && [regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+    } elseif {$depth < 64 && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master] && $pin eq "A"} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
-        set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        set flip [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
         lappend sinks {*}[scan_sinks $out [expr {$depth + 1}] $flip]
       }
     }
@@ -349,8 +469,8 @@ proc net_root {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      if {[string match INV* $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
@@ -402,8 +522,12 @@ proc check_scan {block} {
     pass scan_en "SE of all [llength $flops] scan flops comes from scan_en"
   }
 
+  set stages [synchronizer_stages $block]
+  set main [expr {[info exists ::scan_main_clock] ? $::scan_main_clock : ""}]
   set seen [dict create]
+  set traced [dict create]
   set complete 0
+  set ends {}
   for {set chain 0} {$chain < $::scan_chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {
@@ -413,10 +537,9 @@ proc check_scan {block} {
     set net [$port getNet]
     set length 0
     set segments {}
+    set elements {}
     set domain ""
     set after_latch 0
-    set last_flop ""
-    set last_kind ""
     set ended 0
     for {set step 0} {$step < 100000} {incr step} {
       set sinks [scan_sinks $net 0 0]
@@ -435,7 +558,7 @@ proc check_scan {block} {
       }
       if {$kind eq "latch"} {
         set after_latch 1
-        set last_kind latch
+        lappend elements [list latch [plain_name [$object getName]] D Q $domain]
         set net [[$object findITerm Q] getNet]
         continue
       }
@@ -445,14 +568,13 @@ proc check_scan {block} {
         set here [lindex [net_root [[$inst findITerm clk] getNet]] 0]
         set next [[$inst findITerm "scan_out\[$segment\]"] getNet]
         lappend segments $key
-        set last_kind block
+        lappend elements [list block [plain_name [$inst getName]] "scan_in\[$segment\]" "scan_out\[$segment\]" $here]
       } else {
         set inst $object
         set key [$inst getName]
         set here [lindex [net_root [[$inst findITerm CLK] getNet]] 0]
         set next [[$inst findITerm QN] getNet]
-        set last_flop $inst
-        set last_kind flop
+        lappend elements [list flop [plain_name $key] SI QN $here]
         incr length
       }
       if {[dict exists $seen $key]} {
@@ -474,11 +596,19 @@ proc check_scan {block} {
     if {!$ended} {
       continue
     }
-    if {$last_kind eq "flop" && [first_sync_stage $last_flop]} {
-      fail scan "chain $chain ends on the synchronizer stage [$last_flop getName]"
-    }
     incr complete
+    dict set traced $chain $elements
     puts "chain $chain: $length flops, tile segments {$segments}"
+
+    # the last element before scan_out
+    lassign [lindex $elements end] kind name in_pin out_pin clock
+    if {$kind ne "flop"} {
+      lappend ends "chain $chain ends on the $kind $name"
+    } elseif {[dict exists $stages $name]} {
+      lappend ends "chain $chain ends on $name, the first stage of [dict get $stages $name]"
+    } elseif {$main ne "" && $clock ne $main} {
+      lappend ends "chain $chain ends on $name of $clock, not of $main"
+    }
   }
   set unchained {}
   foreach inst $flops {
@@ -492,15 +622,173 @@ proc check_scan {block} {
   if {$complete == $::scan_chains && ![llength $unchained]} {
     pass scan "all $::scan_chains chains complete, every one of [llength $flops] scan flops on one"
   }
+
+  if {[llength $ends]} {
+    fail chain_end [join $ends {; }]
+  } elseif {$complete} {
+    set rule [expr {$main ne "" ? "a $main flop" : "a flop"}]
+    pass chain_end "each of $complete chains ends on $rule, none on a synchronizer's first stage"
+  }
+  check_chain_record $traced
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# First stages of the level's synchronizers: the flop of each synchronizer
+# module that its input port feeds, in every instance that the level's RTL
+# makes of the module. Returns the flops found, each with its instance.
+proc synchronizer_stages {block} {
+  set first {}
+  foreach file $::synchronizer_files {
+    set channel [open $::root/$file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\mmodule\s+(\w+)} $text -> module]} {
+      error "no module in $file"
+    }
+    set inputs {}
+    foreach {match name} [regexp -all -inline {\minput\s+logic\s+(?:\[[^\]]*\]\s*)?(\w+)} $text] {
+      lappend inputs $name
+    }
+    foreach {match register source} [regexp -all -inline {(\w+)\s*<=\s*~?\s*(\w+)\s*;} $text] {
+      if {$source in $inputs && $source ne "clk"} {
+        dict lappend first $module $register
+      }
+    }
+    if {![dict exists $first $module]} {
+      error "no flop in $file takes an input port"
+    }
+  }
+
+  set design $::root/designs/$::block_name.json
+  set channel [open $design]
+  set text [read $channel]
+  close $channel
+  set instances {}
+  foreach {match file} [regexp -all -inline {"(rtl/[^"]+\.sv)"} $text] {
+    set channel [open $::root/$file]
+    set source [read $channel]
+    close $channel
+    dict for {module registers} $first {
+      foreach {match instance} [regexp -all -inline "\\m$module\\s+(\\w+)\\s*\\(" $source] {
+        foreach register $registers {
+          lappend instances [list $module $instance $register]
+        }
+      }
+    }
+  }
+  if {![llength $instances]} {
+    pass synchronizers "the RTL of this level has no synchronizers"
+    return {}
+  }
+
+  set flop_names {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master isSequential]} {
+      lappend flop_names [plain_name [$inst getName]]
+    }
+  }
+  set stages [dict create]
+  set missing {}
+  foreach entry $instances {
+    lassign $entry module instance register
+    set pattern "(^|\\.)${instance}\\.${register}(\\\$|\\\[|_reg|\$)"
+    set found 0
+    foreach name $flop_names {
+      if {[regexp $pattern $name]} {
+        dict set stages $name "$module $instance"
+        incr found
+      }
+    }
+    if {!$found} {
+      lappend missing "$instance.$register"
+    }
+  }
+  if {[llength $missing]} {
+    fail synchronizers "no flop in the layout for the first stage of [join $missing {, }], so the chain ends cannot be judged"
+  } else {
+    pass synchronizers "[dict size $stages] first-stage flops of the [llength $instances] synchronizer instances in the RTL"
+  }
+  return $stages
+}
+
+# The chain record, beside the DEF as NAME.scan_chains.tsv or in the DEF's
+# folder as scan_chains.tsv, must list each traced chain exactly.
+proc check_chain_record {traced} {
+  if {[info exists ::env(CHECK_CHAINS)]} {
+    set path $::env(CHECK_CHAINS)
+  } else {
+    set path "[file rootname $::env(CHECK_DEF)].scan_chains.tsv"
+    if {![file exists $path]} {
+      set path [file join [file dirname $::env(CHECK_DEF)] scan_chains.tsv]
+    }
+  }
+  if {![file exists $path]} {
+    fail record "no chain record at $path"
+    return
+  }
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  set record [dict create]
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 8 || ![string is integer -strict [lindex $fields 0]]} {
+      fail record "line $number of $path cannot be read: $line"
+      return
+    }
+    lassign $fields chain position kind instance in_pin out_pin inverting clock
+    if {![dict exists $record $chain]} {
+      dict set record $chain {}
+    }
+    if {$position != [llength [dict get $record $chain]]} {
+      fail record "line $number of $path is position $position of chain $chain, out of order"
+      return
+    }
+    dict lappend record $chain [list $kind $instance $in_pin $out_pin $clock]
+  }
+  set faults {}
+  foreach chain [dict keys $record] {
+    if {$chain < 0 || $chain >= $::scan_chains} {
+      lappend faults "the record has a chain $chain, which this level lacks"
+    }
+  }
+  dict for {chain elements} $traced {
+    if {![dict exists $record $chain]} {
+      lappend faults "chain $chain is not in the record"
+      continue
+    }
+    set listed [dict get $record $chain]
+    for {set position 0} {$position < max([llength $elements], [llength $listed])} {incr position} {
+      if {[lindex $elements $position] ne [lindex $listed $position]} {
+        lappend faults "chain $chain at position $position is {[lindex $elements $position]} in the layout, {[lindex $listed $position]} in the record"
+        break
+      }
+    }
+  }
+  if {[llength $faults]} {
+    fail record "[llength $faults] differences from $path: [join [lrange $faults 0 4] {; }]"
+  } else {
+    pass record "all [dict size $traced] traced chains as in $path"
+  }
 }
 
 if {[catch run_checks message]} {
   puts "FAIL check_floorplan could not run: $message"
   exit 2
 }
+set skipped [expr {[llength $skips] ? ", [llength $skips] skipped ([join $skips {, }])" : ""}]
 if {[llength $failures]} {
-  puts "check_floorplan: [llength $failures] failures, $passes checks passed"
+  puts "check_floorplan: [llength $failures] failures, $passes checks passed$skipped"
   exit 1
 }
-puts "check_floorplan: all $passes checks passed"
+puts "check_floorplan: all $passes checks passed$skipped"
 exit 0
