@@ -65,6 +65,7 @@
     "files": [
       "model/phmm_model_pkg.sv",
       "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
       "tb/phmm_tb.sv"
     ],
     "inc": [],

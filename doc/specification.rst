@@ -390,6 +390,27 @@ reset values, and the core applies them at its next job boundary as it would a
 commit. The interface document gives what each port does during and after each
 reset.
 
+An APB reset alone can also meet a copy in progress, the four table beats and
+the pulse-table load in which the core reads the committed set into the tile
+tables and the pulse-cost stage. A copy that the reset may have spoiled is
+never used for a job. The committed set changes once per APB reset, at the
+first ``apb_clk`` edge after the synchronized reset rises, and the core sees
+that reset through a two-flop synchronizer one to three ``clk`` cycles after it
+rises. The change therefore falls within the first 15 ``clk`` cycles in which
+the core sees the reset, and a reset whose change spoils a copy is seen at the
+latest two cycles after that copy's last read, before the core could start a
+job. The core takes a copy as clean only when no such first 15 cycles overlap
+the time from the end of the previous copy to the end of this one. It
+acknowledges only a clean copy, and while a copy is owed or the APB reset is in
+sight it copies again without passing through the state in which jobs start.
+Once the core has seen the reset, new jobs therefore wait until it has ended
+and a clean copy of the reset values has been made, while jobs already in the
+band finish with the tables they started with. Every job runs with either the
+complete set from before the reset or the complete reset values, and
+COMMIT_PENDING reads 1 until the clean copy. The argument holds for an
+``apb_clk`` period of two to fifteen ``clk`` periods, and 200 MHz against 937.5
+MHz gives 4.7.
+
 In scan mode (``scan_mode = 1``) the synchronizers are bypassed and the resets
 come straight from their pins.
 

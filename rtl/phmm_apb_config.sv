@@ -1,10 +1,12 @@
 // APB slave and configuration with its clock-domain crossing. The register
 // file runs in apb_clk. A commit or an APB reset flips a request toggle,
 // which reaches clk through a synchronizer; apply_request is high while it
-// differs from the core's acknowledge toggle, and after a core reset until
-// the reload is acknowledged. The committed set is held for as long. The acknowledge toggle, core_ready and one toggle per error
-// kind go back through synchronizers into apb_clk, and each error toggle
-// is returned to clk before it may flip again.
+// differs from the core's acknowledge toggle, after a core reset until the
+// reload is done, and after an APB reset until a copy has run with no APB
+// reset in sight. The committed set is held for as long. The acknowledge
+// toggle, core_ready and one toggle per error kind go back through
+// synchronizers into apb_clk, and each error toggle is returned to clk
+// before it may flip again.
 module phmm_apb_config (
   input  logic         apb_clk,
   input  logic         apb_rst,
@@ -49,7 +51,11 @@ module phmm_apb_config (
   // raised on the other side.
   logic acknowledge_q;
   logic reload_pending_q;
+  logic [3:0] apb_reset_age_q;
+  logic apb_reset_fresh;
   logic apb_reset_seen_q;
+  logic recopy_pending_q;
+  logic copy_clean;
   logic request_pending;
   logic acknowledge_take;
 
@@ -61,11 +67,29 @@ module phmm_apb_config (
   // past the reload and is applied once more. The request falls with
   // apply_done already, so that the core does not read the old request in
   // the cycle before the toggle flips.
-  assign apply_request = (request_pending | reload_pending_q) & ~apply_done;
+  assign apply_request = (request_pending | reload_pending_q | recopy_pending_q | apb_reset_sync) & ~apply_done;
 
-  // An acknowledge that may have sampled the committed set while an APB
-  // reset changed it is dropped, so the core applies the set once more.
-  assign acknowledge_take = apply_done & request_pending & ~reload_pending_q & ~apb_reset_seen_q;
+  // An APB reset changes the committed set once, at the first apb_clk edge
+  // after apb_rst rises. apb_reset_sync rises one to three clk cycles after
+  // apb_rst, so the change falls within its first 15 cycles (fresh) for an
+  // apb_clk period of 2 to 15 clk periods. A copy is clean when no fresh
+  // reset was in sight from the last apply_done to this one. A reset that
+  // rises in the two cycles the core holds after the copy keeps the request
+  // up through apb_reset_sync instead. A core reset restarts the count, so
+  // that it never holds an unknown value.
+  always_ff @(posedge clk) begin
+    if (rst | ~apb_reset_sync) begin
+      apb_reset_age_q <= '0;
+    end else if (apb_reset_age_q != 4'd15) begin
+      apb_reset_age_q <= apb_reset_age_q + 4'd1;
+    end
+  end
+
+  assign apb_reset_fresh = apb_reset_sync & (apb_reset_age_q != 4'd15);
+  assign copy_clean = ~apb_reset_seen_q & ~apb_reset_fresh;
+
+  // Only a clean copy is acknowledged, so the core applies the set once more.
+  assign acknowledge_take = apply_done & request_pending & ~reload_pending_q & copy_clean;
 
   always_ff @(posedge clk) begin
     if (apb_reset_sync) begin
@@ -84,10 +108,21 @@ module phmm_apb_config (
   end
 
   always_ff @(posedge clk) begin
-    if (apb_reset_sync) begin
+    if (apb_reset_fresh) begin
       apb_reset_seen_q <= 1'b1;
     end else if (rst | apply_done) begin
       apb_reset_seen_q <= 1'b0;
+    end
+  end
+
+  // Copy owed after an APB reset. The request toggles are unsettled for a
+  // few apb_clk cycles after the reset clears the acknowledge, so this flag,
+  // not request_pending, keeps apply_request high until a clean copy.
+  always_ff @(posedge clk) begin
+    if (apb_reset_fresh) begin
+      recopy_pending_q <= 1'b1;
+    end else if (rst | (apply_done & copy_clean)) begin
+      recopy_pending_q <= 1'b0;
     end
   end
 

@@ -687,20 +687,23 @@ module phmm_scheduler
         APPLY_LOAD: begin
           cost_load <= 1'b1;
           core_ready_q <= 1'b1;
-          if (apply_request) begin
-            apply_done <= 1'b1;
-            apply_state_q <= APPLY_HOLD;
-            apply_timer_q <= '0;
-          end else begin
-            apply_state_q <= APPLY_RUN;
-          end
+          apply_done <= apply_request;
+          apply_state_q <= APPLY_HOLD;
+          apply_timer_q <= '0;
         end
         APPLY_HOLD: begin
           // The request falls two cycles after the acknowledge, or stays up
-          // when the set has to be applied once more.
+          // when the set has to be applied once more. In that case we copy
+          // again without passing through APPLY_RUN, because a job may start
+          // in any cycle of APPLY_RUN.
           apply_timer_q <= apply_timer_q + 4'd1;
           if (apply_timer_q == 4'd2) begin
-            apply_state_q <= APPLY_RUN;
+            if (apply_request) begin
+              apply_state_q <= APPLY_DRAIN;
+              apply_timer_q <= '0;
+            end else begin
+              apply_state_q <= APPLY_RUN;
+            end
           end
         end
         default: apply_state_q <= APPLY_RUN;

@@ -25,9 +25,12 @@ command -v "$simulator" >/dev/null || fail "simulator '$simulator' not found"
 command -v python3 >/dev/null || fail "python3 not found"
 
 bench=tests/reset_xcheck/phmm_reset_xcheck_tb.sv
-cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_folder=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cell_models="$cell_folder/asap7sc7p5t_SEQ_RVT_TT_220101.v $cell_folder/asap7sc7p5t_AO_RVT_TT_201020.v"
 [ -f "$bench" ] || fail "missing $bench"
-[ -f "$cell_models" ] || fail "missing $cell_models"
+for file in $cell_models; do
+  [ -f "$file" ] || fail "missing $file"
+done
 [ -d "$rtl_dir" ] || fail "missing RTL folder $rtl_dir"
 rtl_dir=$(cd "$rtl_dir" && pwd)
 
@@ -40,7 +43,7 @@ python3 - "$rtl_dir" "$cell_models" "$bench" > "$out/files.f" <<'EOF' || fail "c
 import json, sys
 rtl_dir, cells, bench = sys.argv[1:]
 files = json.load(open("designs/phmm_top.json"))["files"]
-print(cells)
+print("\n".join(cells.split()))
 for name in files:
     print(rtl_dir + name[3:] if name.startswith("rtl/") else name)
 print(bench)
