@@ -85,3 +85,9 @@ check-tools:
 	done
 
 equivalence-run: $(EQCHECK_DIR)/eqcheck.pass
+
+# scan shift simulation of netlists
+# The cell models' specify blocks carry no delays, so they are left out. Poppy
+# runs one worker beside its main thread with --threads 1, which keeps a run to
+# two cores (--threads 2 took three).
+SCAN_SIM_OPTIONS = -nospecify --threads 1 --build-threads 1
