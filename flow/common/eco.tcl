@@ -25,7 +25,13 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   }
   global_route -start_incremental
   repair_design
+  foreach port $setup_repair_held {
+    set_case_analysis 0 [get_ports $port]
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
+  foreach port $setup_repair_held {
+    unset_case_analysis [get_ports $port]
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental

@@ -22,7 +22,13 @@ report_stage_timing grt_routed
 # repairs
 global_route -start_incremental
 repair_design
+foreach port $setup_repair_held {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
+foreach port $setup_repair_held {
+  unset_case_analysis [get_ports $port]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_repaired.congestion.rpt

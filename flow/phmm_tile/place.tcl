@@ -19,6 +19,11 @@ stop_on_unconstrained $::env(BUILD_DIR)/reports/place.unconstrained.rpt
 
 # placement
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# port buffers
+# A few spine inputs (bc_op, bc_stall) feed logic beside their pin registers,
+# and every switching port needs a cell of its own at the pin.
+buffer_ports -inputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

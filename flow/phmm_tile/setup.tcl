@@ -58,6 +58,7 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.68
+set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
@@ -75,6 +76,9 @@ set clock_estimate_layer M5
 set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 20
+
+# ports held at 0 while setup is repaired after the clock tree
+set setup_repair_held {}
 
 # timing repair margins (ps)
 # Hold in the tile read 4 to 6 ps worse in flat timing than in the block
