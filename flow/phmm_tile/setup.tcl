@@ -26,7 +26,7 @@ set target_aspect 1.2
 # power straps on M5: width, spacing, pitch and offset (um)
 # Pins on M5 keep 0.1 um from them, because the wide straps need more than
 # the layer's plain spacing.
-set m5_straps {0.12 0.072 5.4 0.3}
+set m5_straps {0.12 0.072 2.7 0.3}
 set strap_clearance 0.1
 
 # pins
