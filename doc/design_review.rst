@@ -301,3 +301,18 @@ recursion. The faults found are below.
        window's well would be the alternative.
      - Top bench malformed run checks the stored entry column after a lost
        set.
+   * - V16
+     - The link ports gate ``pulse_ready``, ``cand_ready`` and
+       ``score_valid`` with the core reset, whose single flop sits at the
+       centre of the 836 um spine. In the top's first layout after clock tree
+       synthesis the path from that flop through the scan bypass and 420 um
+       of buffered wire to ``pulse_ready`` missed setup by 153 ps against the
+       580 ps output delay at the slow corner.
+     - medium
+     - The core reset has a third stage in three copies (core, west links,
+       east link), all loaded from the second stage at the same edge, and
+       each link gates its port with its own copy. The core reset now acts
+       at the third ``clk`` edge.
+     - Top bench reset runs and the four-state reset check. The top bench
+       still expects the core reset at the second edge and fails its
+       in-reset port check at that edge in four of its twelve runs.

@@ -380,8 +380,10 @@ SRAMs hold 32,768, so 12 is the widest band that the memories allow.
 Resets
 ------
 
-Both resets are active low and pass through two plain flip-flops, so that
-assertion as well as release reaches the logic at a clock edge. ``rst_n`` must
+Both resets are active low and pass through plain flip-flops, so that
+assertion as well as release reaches the logic at a clock edge. The APB reset
+takes two flops and acts at the second ``apb_clk`` edge after its pin changes.
+The core reset takes three and acts at the third ``clk`` edge. ``rst_n`` must
 stay low for at least 16 ``clk`` cycles and ``apb_rst_n`` for at least 8
 ``apb_clk`` cycles. A core reset empties every buffer, the band and the entry
 valid bits, then reloads the working tables from the committed set before the
@@ -411,8 +413,22 @@ COMMIT_PENDING reads 1 until the clean copy. The argument holds for an
 ``apb_clk`` period of two to fifteen ``clk`` periods, and 200 MHz against 937.5
 MHz gives 4.7.
 
+The third core stage is there for the link ports. Each link gates its port
+(``pulse_ready``, ``cand_ready``, ``score_valid``) with the reset, because no
+port may accept or offer a transfer while the logic behind it is in reset.
+With one reset flop at the centre of the 836 um spine, that gate needed 420 um
+of buffered wire to each edge, and in the top's first layout after clock tree
+synthesis the path from the second stage to ``pulse_ready`` missed setup by
+153 ps at the slow corner. The third stage is therefore replicated per region:
+one copy drives the core logic, one the pulse and candidate link receivers on
+the west edge, and one the score link on the east edge. Each link's copy can
+then be placed beside its ports. Every copy is loaded from the second stage
+at the same edge, so all the logic still enters and leaves reset in the same
+cycle. We never let the first stage feed more than one flop, because two flops
+behind a metastable stage could resolve it differently.
+
 In scan mode (``scan_mode = 1``) the synchronizers are bypassed and the resets
-come straight from their pins.
+come straight from their pins. Each core reset copy has its own bypass cell.
 
 Floorplan
 ---------
@@ -489,7 +505,8 @@ pad over the M9 straps. The total is estimated at 200 mW (16 tiles at about
 Test
 ----
 
-Every flop is scanned except the two reset synchronizer flops of each domain.
+Every flop is scanned except the reset synchronizer flops, five in the core
+domain (two stages and the three copies) and two in the APB domain.
 The resets are synchronous behind their synchronizers, because ASAP7's scan
 flops have no reset pin, and ``scan_mode`` bypasses the synchronizers in test.
 The clock gates take ``scan_en`` as their test enable. Each tile has four

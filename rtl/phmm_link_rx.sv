@@ -34,7 +34,8 @@ module phmm_link_rx #(
   logic [2:0]       count_next;
   logic             edge_valid_next;
 
-  // Ready leaves a flop and falls with the reset itself.
+  // Ready leaves a flop and falls with the reset itself. The top gives each
+  // edge's links a reset copy of their own, so that this gate stays short.
   assign in_ready = ready_q & ~rst;
 
   // edge register

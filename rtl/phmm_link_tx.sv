@@ -64,6 +64,8 @@ module phmm_link_tx #(
   end
 
   // Valid falls with the reset itself, so words in flight are dropped at once.
+  // The top gives each edge's links a reset copy of their own, so that this
+  // gate stays short.
   assign out_valid = valid_q & ~rst;
   assign out_data = data_q;
 

@@ -37,7 +37,11 @@ module phmm_top
 );
 
   // clock and reset
+  // The links take their own copies of the core reset, so that each port gate
+  // has its reset flop nearby. Every copy changes at the same edge as rst.
   logic rst;
+  logic west_rst;
+  logic east_rst;
   logic apb_rst;
 
   phmm_clock_reset u_clock_reset (
@@ -47,6 +51,8 @@ module phmm_top
     .apb_rst_n (apb_rst_n),
     .scan_mode (scan_mode),
     .rst       (rst),
+    .west_rst  (west_rst),
+    .east_rst  (east_rst),
     .apb_rst   (apb_rst)
   );
 
@@ -67,7 +73,7 @@ module phmm_top
 
   phmm_link_rx #(.WIDTH(64)) u_pulse_link (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (west_rst),
     .accept    (core_ready),
     .in_valid  (pulse_valid),
     .in_ready  (pulse_ready),
@@ -109,7 +115,7 @@ module phmm_top
 
   phmm_link_rx #(.WIDTH(64)) u_cand_link (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (west_rst),
     .accept    (core_ready),
     .in_valid  (cand_valid),
     .in_ready  (cand_ready),
@@ -343,7 +349,7 @@ module phmm_top
 
   phmm_link_tx #(.WIDTH(32)) u_score_link (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (east_rst),
     .in_valid  (word_valid),
     .in_ready  (word_ready),
     .in_data   (word_data),
