@@ -247,14 +247,15 @@ Requests that meet
 Resets
 ------
 
-Both resets are synchronized at assertion and release, two ``clk`` or
-``apb_clk`` cycles after the pin changes.
+Both resets are synchronized at assertion and release. The core reset acts
+three ``clk`` cycles after the pin changes, and the APB reset two ``apb_clk``
+cycles after.
 
 ==============================================  ===================================================  ===========================================
                                                 core reset (rst_n low)                               APB reset (apb_rst_n low)
 ==============================================  ===================================================  ===========================================
 minimum length                                  16 clk cycles                                        8 apb_clk cycles
-pulse_ready, cand_ready                         0 from the second edge, until the reload has ended   0 only if the core is in reset or reloading
+pulse_ready, cand_ready                         0 from the third edge, until the reload has ended    0 only if the core is in reset or reloading
 score_valid                                     0, words in flight are lost                          unaffected
 apb_pready                                      unaffected, accesses complete against the write set  0, until two apb_clk edges after release
 write and committed sets                        kept                                                 reset values
