@@ -138,7 +138,7 @@ module phmm_reset_xcheck_tb;
   endfunction
 
   // Reset behaviour is checked half a cycle after each edge. The core
-  // synchronizer acts at the second edge, and the tiles see the reset three
+  // synchronizer acts at the third edge, and the tiles see the reset three
   // register stages later (scheduler, spine group, tile pin register), so the
   // outputs are judged from the eighth edge of the reset on.
   localparam int CORE_SETTLE = 8;
