@@ -28,8 +28,15 @@ proc scan_swap {exclude} {
     foreach pin {D CLK QN} {
       set net($pin) [[$inst findITerm $pin] getNet]
     }
+    # The scan flop takes the place of the flop in its fence too: a new
+    # instance belongs to no group, and the top's first layouts lost every
+    # register of their fences so.
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $master $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan
+    }
     foreach pin {D CLK QN} {
       if {$net($pin) ne "NULL"} {
         [$scan findITerm $pin] connect $net($pin)
@@ -169,6 +176,9 @@ proc first_sync_stage {inst} {
   for {set depth 0} {$depth < 4 && $driver ne "NULL" && ![string match *dbBTerm* $driver]} {incr depth} {
     set source [$driver getInst]
     set master [$source getMaster]
+    if {[$master isBlock]} {
+      return 0
+    }
     if {[$master isSequential]} {
       return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
     }
