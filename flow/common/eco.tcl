@@ -48,4 +48,5 @@ check_supply_pins
 save_stage eco 1
 
 report_stage_timing eco
+report_functional_timing eco
 report_clock_tree_summary eco

@@ -42,4 +42,5 @@ save_stage grt 1
 # timing
 estimate_parasitics -global_routing
 report_stage_timing grt
+report_functional_timing grt
 report_clock_tree_summary grt

@@ -25,4 +25,5 @@ save_stage route 1
 # timing on the extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing route
+report_functional_timing route
 report_clock_tree_summary route

@@ -56,3 +56,15 @@ proc report_clock_tree_summary {stage} {
   puts [read $in]
   close $in
 }
+
+# The same in functional mode: the ports that the functional constraints hold
+# at 0 are held here too, and released after.
+proc report_functional_timing {stage} {
+  foreach port $::functional_holds {
+    set_case_analysis 0 [get_ports $port]
+  }
+  report_stage_timing ${stage}_func
+  foreach port $::functional_holds {
+    unset_case_analysis [get_ports $port]
+  }
+}

@@ -77,6 +77,9 @@ set clock_max_skew 25
 set clock_cluster_size 24
 set clock_cluster_diameter 20
 
+# ports that the functional constraints hold at 0
+set functional_holds {scan_en}
+
 # ports held at 0 while setup is repaired after the clock tree
 set setup_repair_held {}
 

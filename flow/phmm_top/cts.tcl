@@ -22,10 +22,36 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $memories] memories taken off the clock"
 
-# clock tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# trunk and taps
+source $block_dir/clock_trunk.tcl
+source $block_dir/clock_balance.tcl
+
+# trees below the taps, behind the gates and of apb_clk
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set apb_net [[[$block findBTerm $apb_clock_port] getNet] getName]
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets [list $apb_net]] \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
+
+# balance against the tiles
+read_constraints_built $::env(SDC_FILE)
+set balance_scene slow
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tile_pins [$inst getName]/$clock_port
+  }
+}
+set tile_latency [tile_tree_latency $tile_lib]
+puts "clock balance: the tile's own tree takes $tile_latency ps"
+balance_clock_roots [concat $tap_nets $gated_nets] $tile_pins $tile_latency \
+  $balance_samples $balance_tolerance $pad_buffer $pad_step $balance_rounds
 
 # memories onto the nearest leaf net of the register tree
 # A leaf net qualifies if buffers alone lead up to the memory's own clock net,
@@ -90,18 +116,21 @@ foreach entry $memories {
   puts "clock tree: [$inst getName] on [$best getName] under $clock_name, driver [expr {$best_distance / 1000.0}] um away"
 }
 
+set_dont_touch $trunk_cells
 read_constraints_built $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage_timing cts_tree
 report_clock_tree_summary cts_tree
 
 # repairs
-# scan_mode stays at 0 in setup repair, as at placement, because a free
-# scan_mode makes the reset bypass a path into every register.
 repair_design
-set_case_analysis 0 [get_ports scan_mode]
+foreach port $setup_repair_held {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_mode]
+foreach port $setup_repair_held {
+  unset_case_analysis [get_ports $port]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

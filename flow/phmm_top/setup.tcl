@@ -20,7 +20,10 @@ set tile_lib $tile_views/phmm_tile_$tile_lib.lib
 # 82.08 um (684 steps wide). Columns stand 104.544 um apart (6.048 um
 # channels) with 3.024 um at the west and east edges: 836.352 um wide. Rows
 # are 82.08 um tall with 2.16 um at the north and south edges and a spine of
-# 223 rows (60.21 um) between them: 228.69 um tall.
+# 334 rows (90.18 um) between them: 258.66 um tall. The spine carries every
+# horizontal wire of the top, since the tiles close M1 to M6 and M7 runs
+# north-south. At 223 rows (60.21 um) the first global route overflowed over
+# the SRAMs, which close M1 to M4 over 42 to 47 um of the spine's height.
 set tile_master phmm_tile
 set tile_columns 8
 set tile_width 98.496
@@ -28,7 +31,7 @@ set tile_height 82.08
 set tile_channel 6.048
 set edge_x 3.024
 set edge_y 2.16
-set spine_height 60.21
+set spine_height 90.18
 set die_width [expr {2 * $edge_x + $tile_columns * $tile_width + ($tile_columns - 1) * $tile_channel}]
 set die_height [expr {2 * $edge_y + 2 * $tile_height + $spine_height}]
 set spine_bottom [expr {$edge_y + $tile_height}]
@@ -41,9 +44,12 @@ set core_x 0.216
 
 # memories
 # The pulse SRAMs stand in two facing pairs between spine groups 0 and 1, pins
-# toward a 12 um channel of ring logic and hold buffers. The entry SRAMs face
-# each other across the spine centre, 20 um apart. Both sit mid-spine, which
-# leaves 9 um (pulse) and 6.7 um (entry) above and below for the tile buses.
+# toward a 24 um channel of ring logic and hold buffers. The entry SRAMs face
+# each other across the spine centre, 60 um apart, since each brings some 530
+# pins to its facing edge: with 20 um between them the first global route of
+# the top overflowed by up to seven times the tracks around them. Both sit
+# mid-spine, which leaves 24 um (pulse) and 21.7 um (entry) above and below
+# for the tile buses and the spine's east-west wires.
 set macro_halo 2.0
 set macro_orientations {
   *u_pulse_ram_0*  MY
@@ -56,9 +62,9 @@ set macro_orientations {
   u_tile_*         MX
 }
 set pulse_left 140.0
-set pulse_pair_channel 12.0
+set pulse_pair_channel 24.0
 set pulse_pair_gap 8.0
-set entry_channel 20.0
+set entry_channel 60.0
 
 # spine groups and sections
 # Group g is fenced over the channel between tile columns 2g and 2g+1, 30 um
@@ -76,12 +82,18 @@ set region_type EXCLUSIVE
 # (8.1 um) free at each tile edge for the tiles' own glue, the scan buffers
 # and the buffers that repair adds.
 set section_margin 8.1
+# The core reset's west and east copies start beside the links whose ports
+# they gate, and the APB reset beside the APB registers.
 set spine_sections {
-  {u_pulse_link.* u_cand_link.* u_pulse_deframer.* u_cand_deframer.* u_cand_buffer.*}
+  {u_pulse_link.* u_cand_link.* u_pulse_deframer.* u_cand_deframer.* u_cand_buffer.*
+   u_clock_reset.u_core_reset.g_third.copy_q*1* u_clock_reset.u_core_reset.g_bypass*1*}
   {u_pulse_ring.* u_pulse_cost.* u_apb.u_registers.commit_pulse_q*}
-  {u_scheduler.* u_entry.* u_spine.* u_clock_reset.* u_apb.u_registers.commit_trans_q*}
+  {u_scheduler.* u_entry.* u_spine.* u_clock_reset.u_core_reset.meta_q* u_clock_reset.u_core_reset.sync_q*
+   u_clock_reset.u_core_reset.g_third.copy_q*0* u_clock_reset.u_core_reset.g_bypass*0*
+   u_apb.u_registers.commit_trans_q*}
   {u_result.*}
-  {u_score_link.* u_apb.*}
+  {u_score_link.* u_apb.* u_clock_reset.u_core_reset.g_third.copy_q*2* u_clock_reset.u_core_reset.g_bypass*2*
+   u_clock_reset.u_apb_reset.*}
 }
 
 # pins
@@ -93,7 +105,9 @@ set south_pin_pitch 0.128
 
 # routing
 set signal_layers M2-M7
-set clock_layers M2-M7
+# Clock nets that reach no register (the trunk and the trees' upper levels)
+# keep to M5 to M7, whose resistance is a third to a quarter of M2's.
+set clock_layers M5-M7
 set max_signal_layer M7
 
 # taps
@@ -130,19 +144,44 @@ proc read_views {} {
 }
 
 # clock tree
-# The clock enters mid-south and reaches tiles up to 420 um away. Its sinks
-# are the top's registers and the sixteen tiles, whose views carry their own
-# tree. The SRAMs leave the tree while it is built and join the register
-# tree's nearest leaf net after, so that they are clocked with the registers
-# that they talk to rather than balanced with the tiles.
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The clock enters mid-south and must reach tiles up to 420 um away within
+# 300 ps, with the spine registers clocked with the tiles' registers behind
+# the tiles' own trees. The stock tree builder, given every sink at once,
+# built 20 levels and reached the tiles after 450 ps. So a balanced trunk
+# runs in the spine's south band from a root above the clk pin to a tap at
+# each column centre, and the tree builder works only below the taps. The
+# trees below are then padded at their roots until they meet the tiles'
+# registers. The SRAMs leave the clock while the trees are built and join
+# the nearest free-running leaf net after.
+set clock_port clk
+set apb_clock_port apb_clk
+set trunk_y 86.94
+set trunk_step 105.0
+set trunk_repeater BUFx16f_ASAP7_75t_L
+set trunk_branch_buffer BUFx24_ASAP7_75t_L
+set trunk_ndr_scale *2
+set spine_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_estimate_layer M5
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 25
+set pad_buffer BUFx8_ASAP7_75t_L
+set pad_step 25.0
+set balance_samples 24
+set balance_tolerance 12
+set balance_rounds 8
 set memory_masters {fakeram_256x64 fakeram7_64x256}
 set memory_clock_pin clk
+
+# ports that the functional constraints hold at 0
+set functional_holds {scan_en scan_mode}
+
+# ports held at 0 while setup is repaired after the clock tree
+# A free scan_mode makes the reset bypass a path into every register, which
+# repair would else chase.
+set setup_repair_held {scan_mode}
 
 # timing repair margins (ps)
 set setup_margin 10
