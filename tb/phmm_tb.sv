@@ -632,9 +632,11 @@ module phmm_tb;
   endfunction
 
   // A new read of a pair: a new genome, both wells' pulses, and the first window next.
-  function automatic void new_read(int pair);
+  // A plain genome has no two equal bases in a row, so that no path can merge.
+  function automatic void new_read(int pair, bit plain);
     for (int n = 0; n < GENOME; n++)
-      genome[pair][n] = (n > 0 && chance(22)) ? genome[pair][n-1] : 2'(next_random(rng_main));
+      if (plain && n > 0) genome[pair][n] = genome[pair][n-1] + 2'(pick(1, 3));
+      else genome[pair][n] = (n > 0 && chance(22)) ? genome[pair][n-1] : 2'(next_random(rng_main));
     make_stream(2 * pair, pair);
     make_stream(2 * pair + 1, pair);
     next_window[pair] = 0;
@@ -1012,6 +1014,7 @@ module phmm_tb;
   localparam int CMD_JOB = 0;
   localparam int CMD_NEXT = 1;
   localparam int CMD_READS = 2;
+  localparam int CMD_PLAIN_READS = 3;
   localparam int CMD_BAD_PULSE = 4;
   localparam int CMD_BAD_CAND = 5;
   localparam int CMD_RANDOM_IMAGE = 6;
@@ -1046,10 +1049,10 @@ module phmm_tb;
         CMD_JOB: send_job(command.pair, command.window, command.first, command.count, command.ties,
                           command.pairing, command.lose, command.winner);
         CMD_NEXT: send_next(command.pair, command.count, command.ties);
-        CMD_READS:
+        CMD_READS, CMD_PLAIN_READS:
           for (int p = 0; p < pair_total; p++)
             if (command.pair == p || command.pair == READS_ALL || (command.pair == READS_USED && next_window[p] > 0))
-              new_read(p);
+              new_read(p, command.op == CMD_PLAIN_READS);
         CMD_BAD_PULSE: push_bad_pulse_header(command.pair);
         CMD_BAD_CAND: push_bad_cand_header(command.pair);
         CMD_RANDOM_IMAGE: service_image = random_image();
@@ -1090,6 +1093,10 @@ module phmm_tb;
 
   task automatic new_reads(input int which = READS_ALL);
     run_command(CMD_READS, which);
+  endtask
+
+  task automatic new_plain_read(input int pair);
+    run_command(CMD_PLAIN_READS, pair);
   endtask
 
   // a job on a random pair, drawn in a fixed order so that every simulator sees the same one
@@ -1194,11 +1201,14 @@ module phmm_tb;
   // -------------------------------------------------------------------------
   // core reset and score link monitor
 
+  // clk edge after a pin change at which the core reset acts
+  localparam int CORE_RESET_EDGE = 3;
+
   int  core_low_samples = 0;
   int  core_release_samples = 1000;
   bit  core_reset_seen = 0;
   bit  checks_on = 0;
-  int  ready_rise_limit = 2 + 64 + 3;
+  int  ready_rise_limit = CORE_RESET_EDGE + 64 + 3;
   int  ready_rise_worst = 0;
   bit  previous_hold = 0;
   logic [31:0] previous_data = '0;
@@ -1231,8 +1241,8 @@ module phmm_tb;
         if (core_release_samples < 1000) core_release_samples++;
       end
 
-      // the reset has acted from the third edge after the pin fell
-      if (core_low_samples == 3) begin
+      // the reset has acted, and the ports show it from the next sample on
+      if (core_low_samples == CORE_RESET_EDGE + 1) begin
         checks_on = 1;
         core_reset_seen = 1;
         jobs.delete();
@@ -1240,7 +1250,8 @@ module phmm_tb;
         reset_entries();
         reset_link_models();
       end
-      in_reset = core_low_samples >= 3 || (core_reset_seen && core_low_samples == 0 && core_release_samples <= 2);
+      in_reset = core_low_samples > CORE_RESET_EDGE
+                 || (core_reset_seen && core_low_samples == 0 && core_release_samples <= CORE_RESET_EDGE);
 
       if (checks_on && in_reset) begin
         if (cb.pulse_ready !== 1'b0) fail($sformatf("pulse_ready not low during core reset (%0d cycles low, %0d since release)", core_low_samples, core_release_samples));
@@ -1779,6 +1790,10 @@ module phmm_tb;
     apb_write(ADDR_GAP_STICK, 32'hFFFF_FFFF);
     apb_write(ADDR_TRANSITIONS + 12'h004, 32'hFFFF_FFFF);
     apb_write(ADDR_TRANSITIONS + 12'h07C, 32'hFFFF_FFFF);
+    apb_write(ADDR_MERGE + 12'h00C, 32'hFFFF_FFFF);
+    apb_write(ADDR_TRANSITIONS + 12'h078, 32'hFFFF_FFFF);
+    apb_check(ADDR_MERGE + 12'h00C);
+    apb_check(ADDR_TRANSITIONS + 12'h078);
     apb_check(ADDR_WIDTH);
     apb_check(ADDR_GAP_STICK | 12'h001);
     apb_check(ADDR_TRANSITIONS + 12'h004);
@@ -1960,12 +1975,46 @@ module phmm_tb;
     for (int k = 0; k < 8; k++) random_job(0, 3, 50);
     wait_reported(40000);
 
+    // A first window under these costs on a read without merges leaves exit values
+    // above 32,767 right of the start column's diagonal. The pair's next window reads
+    // them back from its entry SRAM under the default costs, which are small enough
+    // for the entry values to decide its scores.
+    new_plain_read(20);
+    next_job(20, 16);
+    wait_reported(40000);
+
     commit_image(default_image());
+    next_job(20, 16);
     pulse_gap_percent = 70;
     cand_gap_percent = 20;
     score_ready_percent = 15;
     for (int k = 0; k < 8; k++) random_job(0, PAIRS - 1, 100);
     wait_reported(40000);
+
+    // Thresholds anywhere in their 10-bit range and in any order, then their
+    // complements and the first values again, so that every threshold bit rises
+    // and falls.
+    pulse_gap_percent = 0;
+    cand_gap_percent = 0;
+    score_ready_percent = 100;
+    get_random_image(image);
+    for (int a = ADDR_MATCH; a <= ADDR_MERGE + 12'h00C; a += 4) apb_write(12'(a), image[a >> 2]);
+    begin
+      logic [6:0][9:0] drawn;
+      for (int t = 0; t < 7; t++) drawn[t] = 10'(pick(0, 1023));
+      for (int round = 0; round < 3; round++) begin
+        logic [6:0][9:0] value;
+        bit accepted;
+        value = (round == 1) ? ~drawn : drawn;
+        apb_write(ADDR_WIDTH, {2'b00, value[2], value[1], value[0]});
+        apb_write(ADDR_AMPLITUDE, {2'b00, value[5], value[4], value[3]});
+        apb_write(ADDR_GAP_STICK, {8'h00, 8'(pick(0, 255)), 6'd0, value[6]});
+        commit(1, accepted);
+        wait_applied();
+        for (int k = 0; k < 3; k++) random_job(0, PAIRS - 1, 0);
+        wait_reported(40000);
+      end
+    end
   endtask
 
   // malformed headers, broken pairing, lost headers and a missing entry column
