@@ -14,9 +14,17 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 extract_parasitics -for_timing -ext_model_file $rules
 report_stage_timing eco_before
+# Setup is judged in functional mode, where the scan ports are held at 0;
+# shift runs at a tenth of the clock's rate. Hold is judged in both.
+foreach port $functional_holds {
+  set_case_analysis 0 [get_ports $port]
+}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+foreach port $functional_holds {
+  unset_case_analysis [get_ports $port]
+}
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "eco: routed setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
+puts "eco: routed functional setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
 
 # repairs
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {

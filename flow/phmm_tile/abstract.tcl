@@ -9,7 +9,7 @@ set view_corner $::env(VIEW_CORNER)
 if {$view_corner eq "none"} {
   read_platform $corner $macro_names
   load_stage final
-  write_abstract_lef -bloat_occupied_layers $views/phmm_tile.lef
+  write_abstract_lef $views/phmm_tile.lef
   exit
 }
 

@@ -142,6 +142,17 @@ for {set group 0} {$group < 4} {incr group} {
   set west $right
 }
 lappend section_edges $west [expr {round(($die_width - $core_x) * $dbu)}]
+
+# reset copies, fenced before the sections so that these keep them
+set middle_y [expr {($spine_bottom + $spine_top) / 2}]
+foreach {name range patterns} $reset_fences {
+  lassign $range from to
+  set box [list [expr {round($from * $dbu)}] [expr {round(($middle_y - $reset_fence_height / 2) * $dbu)}] \
+             [expr {round($to * $dbu)}] [expr {round(($middle_y + $reset_fence_height / 2) * $dbu)}]]
+  set count [fence $name $box $patterns {}]
+  puts "reset fence $name: $count cells"
+}
+
 set section 0
 foreach patterns $spine_sections {
   lassign [lrange $section_edges [expr {2 * $section}] [expr {2 * $section + 1}]] left right

@@ -82,19 +82,30 @@ set region_type EXCLUSIVE
 # (8.1 um) free at each tile edge for the tiles' own glue, the scan buffers
 # and the buffers that repair adds.
 set section_margin 8.1
-# The core reset's west and east copies start beside the links whose ports
-# they gate, and the APB reset beside the APB registers.
+# The APB reset starts beside the APB registers.
 set spine_sections {
-  {u_pulse_link.* u_cand_link.* u_pulse_deframer.* u_cand_deframer.* u_cand_buffer.*
-   u_clock_reset.u_core_reset.g_third.copy_q*1* u_clock_reset.u_core_reset.g_bypass*1*}
+  {u_pulse_link.* u_cand_link.* u_pulse_deframer.* u_cand_deframer.* u_cand_buffer.*}
   {u_pulse_ring.* u_pulse_cost.* u_apb.u_registers.commit_pulse_q*}
   {u_scheduler.* u_entry.* u_spine.* u_clock_reset.u_core_reset.meta_q* u_clock_reset.u_core_reset.sync_q*
    u_clock_reset.u_core_reset.g_third.copy_q*0* u_clock_reset.u_core_reset.g_bypass*0*
    u_apb.u_registers.commit_trans_q*}
   {u_result.*}
-  {u_score_link.* u_apb.* u_clock_reset.u_core_reset.g_third.copy_q*2* u_clock_reset.u_core_reset.g_bypass*2*
+  {u_score_link.* u_apb.* u_clock_reset.u_core_reset.g_third.* u_clock_reset.u_core_reset.g_bypass*
    u_clock_reset.u_apb_reset.*}
 }
+
+# reset copies
+# The core reset's west and east copies gate the link ports at those edges.
+# They stay fenced in a small box at the middle of each edge through every
+# stage: released with the sections, the placer drew each copy and its
+# bypass cell to the reset and scan_mode pins at the south centre, and the
+# west copy's port path missed by 64 ps after routing. Each entry: name,
+# x range in um, patterns.
+set reset_fences {
+  reset_west {0.5 6.5} {u_clock_reset.u_core_reset.g_third.copy_q*1* u_clock_reset.u_core_reset.g_bypass*1*}
+  reset_east {829.8 835.8} {u_clock_reset.u_core_reset.g_third.copy_q*2* u_clock_reset.u_core_reset.g_bypass*2*}
+}
+set reset_fence_height 6.0
 
 # pins
 set pin_length 0.2
@@ -179,9 +190,10 @@ set memory_clock_pin clk
 set functional_holds {scan_en scan_mode}
 
 # ports held at 0 while setup is repaired after the clock tree
-# A free scan_mode makes the reset bypass a path into every register, which
-# repair would else chase.
-set setup_repair_held {scan_mode}
+# A free scan_mode makes the reset bypass a path into every register, and a
+# free scan_en a path into every tile's clock gates at the full clock rate;
+# repair would else chase both. Shift runs at a tenth of that rate.
+set setup_repair_held {scan_en scan_mode}
 
 # timing repair margins (ps)
 set setup_margin 10
