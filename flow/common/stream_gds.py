@@ -258,6 +258,8 @@ def reader_options(technology, lefs):
     config.macro_resolution_mode = 1
     config.produce_regions = False
     config.produce_placement_blockages = False
+    # Routing blockages steer the router and draw nothing.
+    config.produce_blockages = False
     targets = set()
     for entry in config.layer_map.to_string().splitlines():
         name, _, target = entry.partition(":")
@@ -343,9 +345,10 @@ def main():
     if abs(scale * contents.units * layout.dbu - 1.0) > 1e-9:
         raise ValueError(f"DEF units of {contents.units} do not fit the grid of {layout.dbu} um")
     # The technology reads at 0.25 nm, the kit's GDS grid, so every DEF unit
-    # of 1 nm lands on it. Fences are left out on purpose, as they are no
-    # geometry.
-    harmless = ("DEF UNITS does not match reader DBU", "No mapping for purpose 'REGION' - layer is ignored")
+    # of 1 nm lands on it. Fences and routing blockages are left out on
+    # purpose, as they are no geometry.
+    harmless = ("DEF UNITS does not match reader DBU", "No mapping for purpose 'REGION' - layer is ignored",
+                "purpose 'BLK' - layer is ignored")
     warnings = [message for message in warnings if not any(text in message for text in harmless)]
     if warnings:
         findings.fail(f"KLayout printed {len(warnings)} lines while reading the DEF, the first: {warnings[0]}")

@@ -45,6 +45,46 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# M5 straps off the tiles' pin edges
+# The spine's M5 straps ran down to the tiles' edges, over the pins that the
+# tiles placed clear of their own straps but not of the spine's. A pin wire
+# under a strap must then jog over the pin on M6, inside the tile, which the
+# first routes of the top showed as shorts at about 350 pins a row. The
+# straps over the tiles' columns now end at the first row, which leaves the
+# band below it for jogs; those in the channels run on.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strap_low [expr {round(($spine_bottom + $row_gap) * $dbu)}]
+set strap_high [expr {round(($spine_top - $row_gap) * $dbu)}]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set y1 [$box yMin]
+      set y2 [$box yMax]
+      if {$y1 >= $strap_low && $y2 <= $strap_high} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $edge_x}]
+      set column_offset [expr {fmod($x, $tile_width + $tile_channel)}]
+      if {$column_offset < 0 || $column_offset > $tile_width} {
+        continue
+      }
+      set new_y1 [expr {max($y1, $strap_low)}]
+      set new_y2 [expr {min($y2, $strap_high)}]
+      if {$new_y2 > $new_y1} {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $new_y1 [$box xMax] $new_y2 [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+}
+puts "grid: $trimmed M5 straps end at the first spine row"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(BUILD_DIR)/reports/grid_$net.rpt
 }
