@@ -235,18 +235,18 @@ recursion. The faults found are below.
      - An APB reset during the core's copy of the committed set gives a job a
        mix of committed and reset tables.
      - medium
-     - Fixed in the RTL, still open among the sign-off items until its test
-       passes. The core acknowledges a copy only when the first 15 cycles
-       of a synchronized APB reset, in which the committed set changes, do
-       not overlap the time since the end of the previous copy. After an APB
-       reset a flag of its own keeps the request raised until such a clean
-       copy, and the core copies again straight from its hold state, so no
-       job starts between the two copies (Carnotite-PHMM specification,
-       Resets).
-     - None yet. The top bench APB reset run covers only resets outside a
-       copy. A run with the APB reset asserted in each cycle of a copy, and
-       the next job's scores checked against the model with the complete old
-       or the complete reset set, is still to be written.
+     - Fixed in the RTL. The core acknowledges a copy only when the first 15
+       cycles of a synchronized APB reset, in which the committed set
+       changes, do not overlap the time since the end of the previous copy.
+       After an APB reset a flag of its own keeps the request raised until
+       such a clean copy, and the core copies again straight from its hold
+       state, so no job starts between the two copies (Carnotite-PHMM
+       specification, Resets).
+     - Top bench APB reset run, last part: the reset changes the committed
+       set in each cycle of a copy, from the last drain cycle to the
+       pulse-table load, with jobs waiting. The jobs after it must score with
+       the complete committed or the complete reset set, and STATUS is
+       checked. It fails on the RTL before the fix.
    * - V7
      - A commit can be accepted in the first APB cycles of a core reset.
      - medium

@@ -62,3 +62,15 @@ reason = "the committed set is held while apply_request is high, and the core ta
 
 [power]
 mode = "func"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the layout's scan stitch puts a lockup latch on each side of the apb_clk segment of four chains, so that shift data crosses between the clocks on the falling edge; they pass data only while their clock is low"
+
+# word addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB registers are 32-bit words at word-aligned addresses, as the interface description's register map gives them, so the two low address bits are not decoded"

@@ -397,6 +397,11 @@ module phmm_tb;
   column_t     hypothesis_odd [4];
   bit          hypothesis_start [4];
 
+  // table sets that a test allows for single jobs, by job id
+  int          pinned_low [int];
+  int          pinned_high [int];
+  int          used_epoch [int];
+
   function automatic void reset_entries();
     for (int p = 0; p < PAIRS; p++) begin
       entry_valid[p] = 0;
@@ -485,6 +490,11 @@ module phmm_tb;
     if (high < low) high = low;
     if (current_job.mismatch) high = low;
     if (high > low + 3) low = high - 3;
+    if (pinned_low.exists(current_job.id)) begin
+      low = (floor_epoch > pinned_low[current_job.id]) ? floor_epoch : pinned_low[current_job.id];
+      high = pinned_high[current_job.id];
+      if (high < low) high = low;
+    end
 
     hypotheses = 0;
     for (int e = low; e <= high; e++) begin
@@ -521,6 +531,7 @@ module phmm_tb;
       entry_valid[current_job.pair] = 0;
     end else begin
       floor_epoch = hypothesis_epoch[chosen];
+      used_epoch[current_job.id] = floor_epoch;
       if (hypothesis_start[chosen] && !current_job.first) expected_errors[ERR_ENTRY_MISSING] = 1'b1;
       entry_valid[current_job.pair] = 1;
       entry_even[current_job.pair] = hypothesis_even[chosen];
@@ -1769,6 +1780,198 @@ module phmm_tb;
     for (int k = 0; k < 3; k++) next_job(k, 16);
     wait_reported();
     check_errors();
+
+    reset_in_copy_sweep();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // APB reset during the copy of a commit
+
+`ifdef COPY_MONITOR
+  // Copy cycle in which the APB reset changed the committed set: -1 the last drain cycle,
+  // 0 to 3 the table beats, 4 the load and 5 the pulse-table load. This is the only place
+  // where the bench looks inside the design, and only in runs with COPY_MONITOR defined.
+  int     copy_hits [7];
+  bit     copy_watch = 0;
+  longint copy_reference = 0;
+  longint copy_start = 0;
+  logic [1357:0] committed_before;
+
+  always @(posedge clk) begin
+    logic [1357:0] committed;
+    logic [2:0] state;
+    int bin;
+    committed = {dut.u_apb.cfg_pulse, dut.u_apb.cfg_trans};
+    // scheduler apply states: 2 drain, 3 table, 4 load, 5 hold
+    state = dut.u_scheduler.apply_state_q;
+    if (state == 3'd3 && dut.u_scheduler.table_beat_q == 2'd0) begin
+      copy_start = cycle;
+      if (copy_reference > 0 && cycle - copy_reference < 3000)
+        $display("copy monitor: copy begins %0d cycles after job 1", cycle - copy_reference);
+    end
+    if (copy_watch && committed !== committed_before) begin
+      bin = -1;
+      if (state == 3'd2 && dut.u_scheduler.apply_timer_q == 4'd8) bin = 0;
+      if (state == 3'd3) bin = 1 + int'(dut.u_scheduler.table_beat_q);
+      if (state == 3'd4) bin = 5;
+      if (state == 3'd5 && dut.u_scheduler.apply_timer_q == 4'd0) bin = 6;
+      if (bin >= 0) copy_hits[bin]++;
+      $display("copy monitor: change %0d cycles after job 1, last copy began at %0d, state %0d, copy cycle %0d",
+               cycle - copy_reference, copy_start - copy_reference, state, bin - 1);
+      copy_watch = 0;
+    end
+    committed_before = committed;
+  end
+`endif
+
+  // A commit made while job 1 runs is copied once the band has drained, and the copy's
+  // first table beat begins COPY_START clk cycles after job 1 is queued. Job 1's first
+  // score word comes JOB_WORD_DELAY cycles after it is queued. Both figures come from
+  // runs with the copy monitor above, and the second one tells from the ports that the
+  // first has not moved.
+  localparam int COMMIT_DELAY = 200;
+  localparam int COPY_START = 440;
+  localparam int JOB_WORD_DELAY = 450;
+
+  // The committed set changes at the third apb_clk edge after the reset pin falls. Round r
+  // aims that edge at the middle of copy cycle r - 1, from the cycle before the first
+  // table beat (-1) through the beats (0 to 3) and the load (4) to the pulse-table load (5),
+  // by starting job 1 0 to 9 clk cycles after an apb_clk edge. Job 1 runs on a pair that
+  // has had a window before, because a pair's first window starts earlier.
+  task automatic reset_in_copy_sweep();
+    image_t image;
+    bit accepted, pending, core_ready;
+    int set_a, set_b, on_b, on_reset;
+    real clk_measured, sweep_start;
+    on_b = 0;
+    on_reset = 0;
+    sweep_start = $realtime;
+    get_random_image(image);
+    commit_image(image);
+    set_a = epochs.size() - 1;
+    @(cb);
+    clk_measured = $realtime;
+    repeat (4) @(cb);
+    clk_measured = ($realtime - clk_measured) / 4.0;
+
+    for (int round = 0; round < 7; round++) begin
+      int shift, reset_edge, first_word, cleared, pending_reads, later[3];
+      real reference_time, phase, best;
+      longint reference_cycle;
+
+      // B differs from A in its thresholds and in one transition word of each table beat
+      get_random_image(image);
+      apb_write(ADDR_WIDTH, image[ADDR_WIDTH >> 2]);
+      apb_write(ADDR_AMPLITUDE, image[ADDR_AMPLITUDE >> 2]);
+      for (int beat = 0; beat < 4; beat++)
+        apb_write(ADDR_TRANSITIONS + 12'(8 * (4 * beat + (round + beat) % 4)),
+                  image[(ADDR_TRANSITIONS >> 2) + 2 * (4 * beat + (round + beat) % 4)]);
+
+      // shift and reset edge that put the change nearest the middle of the cycle
+      @(apb_cb);
+      reference_time = $realtime;
+      @(cb);
+      phase = $realtime - reference_time;
+      best = 1.0e9;
+      shift = 0;
+      reset_edge = 0;
+      for (int s = 0; s <= 9; s++) begin
+        real wanted, miss;
+        int e;
+        wanted = phase + (real'(s + COPY_START + round - 1) + 0.5) * clk_measured;
+        e = int'($floor(wanted / apb_period + 0.5)) - 3;
+        miss = real'(e + 3) * apb_period - wanted;
+        if (miss < 0.0) miss = -miss;
+        if (miss < best) begin
+          best = miss;
+          shift = s;
+          reset_edge = e;
+        end
+      end
+
+      // job 1 on set A, then B committed while it runs
+      repeat (shift) @(cb);
+      reference_cycle = cycle;
+`ifdef COPY_MONITOR
+      copy_reference = reference_cycle;
+`endif
+      first_word = first_word_cycle.size();
+      next_job(10 + round % 2, 8);
+      pinned_low[cand_serial - 1] = set_a;
+      pinned_high[cand_serial - 1] = set_a;
+      while (cycle < reference_cycle + COMMIT_DELAY) @(cb);
+      commit(1, accepted);
+      set_b = epochs.size() - 1;
+      for (int k = 0; k < 3; k++) begin
+        next_job(16 + k + (k == 2 ? round % 3 : 0), 6);
+        later[k] = cand_serial - 1;
+        pinned_low[later[k]] = set_b;
+        pinned_high[later[k]] = set_b + 1;
+      end
+
+      // the shortest APB reset, its pin falling just after apb_clk edge reset_edge
+      while ($realtime < reference_time + (real'(reset_edge) - 1.25) * apb_period) @(apb_cb);
+`ifdef COPY_MONITOR
+      copy_watch = 1;
+`endif
+      apb_reset(8);
+
+      // COMMIT_PENDING reads 1 until the clean copy of the reset values, and CORE_READY stays
+      // 1. No job may start before that copy, so a read begun after job 2's first score word
+      // must find COMMIT_PENDING clear.
+      cleared = 0;
+      pending_reads = 0;
+      for (int r = 0; r < 400 && cleared < 2; r++) begin
+        bit late;
+        late = first_word_cycle.size() >= first_word + 2;
+        read_status(pending, core_ready);
+        if (!core_ready) fail("CORE_READY low after an APB reset during a copy");
+        if (pending && cleared > 0) fail("COMMIT_PENDING set again after it had cleared");
+        if (pending && late) begin
+          fail("COMMIT_PENDING still set after job 2 began to report");
+          break;
+        end
+        if (pending) pending_reads++;
+        else cleared++;
+      end
+      if (pending_reads == 0) fail("COMMIT_PENDING read 0 at once after an APB reset during a copy");
+      if (cleared == 0) fail("COMMIT_PENDING did not clear after an APB reset during a copy");
+
+      // The next set A is written while jobs 2 to 4 run, and committed after them.
+      get_random_image(image);
+      load_image(image);
+      wait_reported();
+      for (int k = 0; k < 3; k++)
+        if (used_epoch.exists(later[k])) begin
+          if (used_epoch[later[k]] == set_b) on_b++;
+          else on_reset++;
+        end
+      if (first_word >= first_word_cycle.size())
+        fail("no score word of job 1 in the copy sweep");
+      else if (first_word_cycle[first_word] - reference_cycle != JOB_WORD_DELAY)
+        fail($sformatf("first score word of job 1 %0d cycles after it was queued, not %0d, so the sweep has moved",
+                       first_word_cycle[first_word] - reference_cycle, JOB_WORD_DELAY));
+      $display("copy sweep %0d: shift %0d, edge %0d, aimed %0.2f ns off, %0d reads with COMMIT_PENDING, job 1 words after %0d cycles, %0d errors so far",
+               round, shift, reset_edge, best, pending_reads,
+               first_word < first_word_cycle.size() ? first_word_cycle[first_word] - reference_cycle : -1, errors);
+      commit(1, accepted);
+      wait_applied();
+      set_a = epochs.size() - 1;
+    end
+
+    // the last set A in use
+    next_job(10, 8);
+    pinned_low[cand_serial - 1] = set_a;
+    pinned_high[cand_serial - 1] = set_a;
+    wait_reported();
+    $display("copy sweep: %0d jobs after the reset on the committed set, %0d on the reset values, %0.1f ns",
+             on_b, on_reset, $realtime - sweep_start);
+`ifdef COPY_MONITOR
+    for (int b = 0; b < 7; b++) begin
+      $display("copy sweep: change in copy cycle %0d in %0d rounds", b - 1, copy_hits[b]);
+      if (copy_hits[b] == 0) fail($sformatf("no APB reset changed the committed set in copy cycle %0d", b - 1));
+    end
+`endif
   endtask
 
   logic [11:0] unlisted [10] = '{12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0FC, 12'h180, 12'h200, 12'h800,
