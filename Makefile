@@ -82,15 +82,45 @@ check:
 	bash .ci/run steps
 
 # full rebuild and sign-off, tile first, then the project's own checks
+# Every step runs even when an earlier one fails, so that one run gives every
+# result; the target fails if any step did. The sign-off command ends with 0
+# on SIGNOFF OPEN, where every miss stands in signoff/pending.
+SIGNOFF_STEPS = signoff-tile signoff-top equivalence \
+  check-floorplan-final check-floorplan-bad check-floorplan-bad-top \
+  scan-shift-tile scan-shift-top scan-shift-bad \
+  flat-timing flat-timing-bad clock-hierarchy clock-hierarchy-bad \
+  stall-power stall-power-bad slvt-share slvt-share-bad \
+  reset-xcheck stall-latency
+
 signoff:
 	rm -rf $(BUILD)/phmm_tile $(BUILD)/phmm_top
-	$(MAKE) BLOCK=phmm_tile final views
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+.PHONY: signoff-tile signoff-top check-floorplan-final scan-shift-tile scan-shift-top reset-xcheck stall-latency
+signoff-tile:
+	$(MAKE) BLOCK=phmm_tile final views gds
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_tile.toml
-	$(MAKE) BLOCK=phmm_top final
+
+signoff-top:
+	$(MAKE) BLOCK=phmm_top final gds
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_top.toml
-	$(MAKE) equivalence
-	$(MAKE) BLOCK=phmm_tile check-floorplan
-	$(MAKE) BLOCK=phmm_top check-floorplan
-	$(MAKE) check-floorplan-bad
+
+check-floorplan-final:
+	$(MAKE) BLOCK=phmm_tile check-floorplan CHECK_STAGE=final
+	$(MAKE) BLOCK=phmm_top check-floorplan CHECK_STAGE=final
+
+scan-shift-tile:
+	$(MAKE) BLOCK=phmm_tile scan-shift
+
+scan-shift-top:
+	$(MAKE) BLOCK=phmm_top scan-shift
+
+reset-xcheck:
 	scripts/reset_xcheck.sh
+
+stall-latency:
 	scripts/stall_latency.sh
