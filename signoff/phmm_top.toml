@@ -32,7 +32,7 @@ lib = { slow = "build/phmm_tile/views/phmm_tile_slow.lib", typical = "build/phmm
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement"
 

@@ -9,6 +9,11 @@ set view_corner $::env(VIEW_CORNER)
 if {$view_corner eq "none"} {
   read_platform $corner $macro_names
   load_stage final
+  # The pin edge's blockage keeps the tile's own wires away; the top may use
+  # that band for its via pads over the pins.
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_abstract_lef $views/phmm_tile.lef
   exit
 }

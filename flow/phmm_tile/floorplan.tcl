@@ -89,6 +89,21 @@ puts "clock gates: $placed in the top $clock_gate_rows rows at x = [expr {$clk_x
 # grid
 source $block_dir/pdn.tcl
 
+# pin edge
+# The top reaches the M5 pins with via pads on M6 that land over the pins,
+# inside the tile, where the tile's own M6 wires near its edge left the
+# top's first routes with about 180 shorts. The tile keeps its M6 wires out
+# of a band along the north edge; the abstract for the top is written
+# without this blockage, so the band stays open there. Closing M4 as well
+# left the tile's own route with 14 violations at its M3 pins.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach layer $pin_edge_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    0 [expr {round(($height - $pin_edge_band) * $dbu)}] [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
+}
+puts "pins: [join $pin_edge_layers {, }] kept free of the tile's wires within $pin_edge_band um of the north edge"
+
 # checks
 check_supply_pins
 check_macro_placement

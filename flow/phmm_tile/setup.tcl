@@ -35,6 +35,8 @@ set pin_layers {M5 M3}
 set pin_margin 1.0
 set pin_gap 0.5
 set pin_length 0.2
+set pin_edge_layers {M6}
+set pin_edge_band 0.34
 
 # routing
 set signal_layers M2-M6

@@ -97,7 +97,7 @@ proc balance_clock_roots {roots tile_pins tile_latency samples tolerance pad_buf
       if {$mean < $target - $tolerance} {
         set count [expr {max(1, int(($target - $mean) / $pad_step))}]
         for {set index 1} {$index <= $count} {incr index} {
-          set name [string map {. _ [ _ ] _} $root]_pad${round}_$index
+          set name [string map {. _ [ _ ] _ \\ {}} $root]_pad${round}_$index
           set pad [insert_buffer -buffer_cell $pad_buffer -net $root -buffer_name $name -net_name ${name}_net]
           lappend ::trunk_cells [get_full_name $pad]
         }

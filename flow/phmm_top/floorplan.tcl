@@ -69,19 +69,6 @@ if {$tiles != 2 * $tile_columns} {
   error "found $tiles tiles, not [expr {2 * $tile_columns}]"
 }
 
-# The tiles' pins on M3 and M5 are reached from the spine on those layers
-# alone: a via pad on M4 or M6 over a pin lands inside the tile, against the
-# tile's own wires near its edge, which left 181 shorts on M6 in the first
-# clean route of the top. M4 and M6 are closed in a band along both pin edges.
-foreach edge [list $spine_bottom $spine_top] {
-  foreach layer $pin_edge_closed_layers {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [expr {round($core_x * $dbu)}] [expr {round(($edge - $pin_edge_band) * $dbu)}] \
-      [expr {round(($die_width - $core_x) * $dbu)}] [expr {round(($edge + $pin_edge_band) * $dbu)}]
-  }
-}
-puts "tiles: [llength $pin_edge_closed_layers] layers closed within $pin_edge_band um of both pin edges"
-
 # memories
 proc find_macro {pattern} {
   set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]

@@ -37,8 +37,6 @@ set die_height [expr {2 * $edge_y + 2 * $tile_height + $spine_height}]
 set spine_bottom [expr {$edge_y + $tile_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 set max_channel 10.0
-set pin_edge_closed_layers {M4 M6}
-set pin_edge_band 0.3
 
 # Rows fill the spine only, 1.08 um (4 rows) clear of the tiles' pin edges.
 set row_gap 1.08
