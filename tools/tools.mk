@@ -91,3 +91,6 @@ equivalence-run: $(EQCHECK_DIR)/eqcheck.pass
 # runs one worker beside its main thread with --threads 1, which keeps a run to
 # two cores (--threads 2 took three).
 SCAN_SIM_OPTIONS = -nospecify --threads 1 --build-threads 1
+
+# stall-power dump: unpacked arrays in the VCD, one worker beside the main thread
+POWER_SIM_OPTIONS = --threads 1 --build-threads 1 +vcd_arrays
