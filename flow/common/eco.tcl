@@ -27,7 +27,12 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco: routed functional setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
 
 # repairs
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+# An ECO is for the last few misses. A larger setup miss goes back to the
+# stages before routing: on the top such a round rerouted for over 15
+# minutes and left more violations than it started with.
+if {$setup_slack < $eco_setup_limit} {
+  puts "eco: the setup miss is beyond an ECO ([format %.1f $setup_slack] ps against $eco_setup_limit ps), nothing repaired"
+} elseif {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -114,3 +114,4 @@ foreach vt {R L SL} {
 # routed ECO margins (ps): the ECO runs when the extracted wires miss these
 set eco_setup_margin 0
 set eco_hold_margin 2
+set eco_setup_limit -50

@@ -216,3 +216,4 @@ foreach vt {R L SL} {
 # routed ECO margins (ps)
 set eco_setup_margin 0
 set eco_hold_margin 2
+set eco_setup_limit -50
