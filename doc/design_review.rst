@@ -313,6 +313,45 @@ recursion. The faults found are below.
        east link), all loaded from the second stage at the same edge, and
        each link gates its port with its own copy. The core reset now acts
        at the third ``clk`` edge.
-     - Top bench reset runs and the four-state reset check. The top bench
-       still expects the core reset at the second edge and fails its
-       in-reset port check at that edge in four of its twelve runs.
+     - Top bench reset runs and the four-state reset check; the bench
+       expects the core reset at the third edge.
+   * - V17
+     - The plan gave the spine about 60 um and the entry SRAMs 20 um between
+       them. Every east-west wire of the top runs in the spine, since the
+       tiles close M1 to M6 and M7 runs north-south, and the SRAMs close M1
+       to M4 over 47 um of the 60. The first global route overflowed by up
+       to seven times the tracks around the entry SRAMs.
+     - high
+     - The spine is 90.18 um tall, which makes the die 258.66 um tall, the
+       entry SRAMs stand 60 um apart and the pulse SRAMs 24 um.
+     - Top layout runs L2 and L3 (runs, top first pass).
+   * - V18
+     - A stock clock tree over the top's 10,000 registers, sixteen tiles and
+       27 clock gates reached the tiles' pins after 450 ps and the tiles'
+       registers after about 680 ps, over the 600 ps limit through the
+       hierarchy.
+     - high
+     - A balanced trunk to a tap in each tile column, copies of each clock
+       gate in each column that holds its registers, and roots padded to
+       meet the tiles' registers. Tiles' pins see the clock at 270 to 300 ps
+       at SS.
+     - Top layout run L1 and the clock insertion check through the
+       hierarchy.
+   * - V19
+     - The tiles' pins sit on their spine edge, where the top's via pads to
+       the M5 pins land on M6 inside the tile. Against the tile's edge strap
+       pair and its own M6 wires this left 12,216 and then 266 routing
+       violations at the top.
+     - medium
+     - The tile's abstract is written from its shapes, its last M6 strap
+       pair ends short of the pins, and it keeps its own M6 wires out of a
+       0.34 um band along the pin edge.
+     - Top layout runs L5 to L8; the tile's sign-off.
+   * - V20
+     - At full load one tile draws about 17 mW at TT on the workload, about
+       twice the estimate behind the plan's power and IR figures.
+     - low
+     - No change: the static drop of the tile passes its share, and the
+       stall-held share is within its limit. The top's drop is judged with
+       the measured figure.
+     - Stall-held power check; sign-off power and IR of both levels.

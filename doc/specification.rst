@@ -454,12 +454,15 @@ pins out on M6.
 Top
 ~~~
 
-The top is a rectangle of about 840 by 240 um, set from the tile's size. A horizontal spine about 60 um
-tall runs through the middle, with eight tiles above and eight below. With
-tiles of 98 by 82 um and channels of 6 um, a row is ``8*98 + 7*6 = 826`` um
-wide, and the height is ``2*82 + 60 = 224`` um, plus margins for the pins and
-the power ring. The south row is placed R0
-and the north row MX, so every tile's pins face the spine.
+The top is a rectangle of about 840 by 260 um, set from the tile's size. A
+horizontal spine about 90 um tall runs through the middle, with eight tiles
+above and eight below. With tiles of 98 by 82 um and channels of 6 um, a row
+is ``8*98 + 7*6 = 826`` um wide, and the height is ``2*82 + 90 = 254`` um,
+plus margins for the pins. The south row is placed R0 and the north row MX,
+so every tile's pins face the spine. The spine's height is set by routing
+rather than by cells: the tiles close M1 to M6 and M7 runs north-south, so
+every east-west wire of the top runs in the spine, and the SRAMs close M1 to
+M4 over most of its height. A spine of 60 um did not route.
 
 Along the spine from west to east lie the pulse and candidate link registers,
 the four pulse SRAMs with the ring's write logic, the pulse-cost stage, the
@@ -467,12 +470,14 @@ scheduler, the two entry SRAMs and the spine's centre register, the result
 stage, and the score link and APB. Each of the four edge-1 groups sits on the
 spine over the channel between its two tile columns. The SRAMs keep their pins
 (all on one edge, M4) toward the logic that uses them, with room for hold
-buffers on every input.
+buffers on every input: the entry SRAMs face each other across 60 um and
+each pair of pulse SRAMs across 24 um.
 
 The pulse and candidate links enter the west edge, and the score link and APB
 the east edge. ``clk``, ``rst_n`` and the scan ports enter at the middle of the
-south edge and reach the spine on M7 over the tiles, so the clock root is at
-the centre and the longest trunk is about 530 um. The top routes signals on M1
+south edge and reach the spine up the channel between the two middle
+columns, so the clock root is at the centre and the longest trunk is about
+450 um. The top routes signals on M1
 to M7 and its grid on M8 and M9, with M7 vias down to the tiles' M6 straps.
 
 Clocking and power
@@ -487,9 +492,15 @@ static IR drop per rail     at most 3%                            2.2%    0.8%  
 SLVT share of cells         at most 25%                           25%     25%     25%
 ==========================  ====================================  ======  ======  ======
 
-The top's tree is built along the spine from the centre. SRAM clock pins hang
-on the register tree, and the top's own sinks are delayed to match the tiles'
-internal latency. Port budgets count from the mean clock arrival at the top's
+The top's tree is a balanced trunk along the spine's south band, from a root
+above the clock pin through splits at the centre, the quarters and the
+eighths to a tap at each tile column's centre. A tap drives its column's two
+tile pins, its clock gates (each gate has a copy in every column that holds
+its registers) and one buffer for the column's spine registers, under which
+a local tree is built. The local trees are then padded at their roots until
+their registers meet the tiles' registers, about 230 ps behind the tiles'
+pins. SRAM clock pins hang on the nearest leaf of the free-running register
+tree. Port budgets count from the mean clock arrival at the top's
 registers, so insertion does not consume them, but the port registers must sit
 near that mean.
 

@@ -3,8 +3,10 @@ Runs
 
 Every run that decided something, failed ones too. Slacks are at SS (0.63 V,
 100 C) with 5% derates and 32 ps setup uncertainty; placed figures use
-estimated parasitics and ideal clocks, so hold is only indicative. No run has
-reached global routing yet, so overflow and DRC counts are not available.
+estimated parasitics and ideal clocks, so hold is only indicative. The first
+pass of both levels to GDS and sign-off is in ``tile_first_pass.rst`` and
+``top_first_pass.rst``; its rows below are summaries (routed figures are the
+layout's own extraction unless marked sign-off).
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
@@ -16,7 +18,24 @@ P1      top         global placement    -165.2       -9,570     +5.0      n/a   
 P2      top         global placement    -175.3       -5,034     -5.4      n/a       n/a       836.4 x 228.7 um
 P3      top         global placement    -67.1        -111.4     +17.6     n/a       n/a       836.4 x 228.7 um
 P4      top         global placement    +8.2         0          +13.7     n/a       n/a       836.4 x 228.7 um
+T1      tile        GDS                 +44.3        0          +9.2      0         9         5,570 um2 cells
+T2      tile        sign-off            +59.0        0          +6.8      0         0         sign-off FAIL: ir
+T3      tile        sign-off            +62.6        0          +6.6      0         0         SIGNOFF PASS
+T4      tile        sign-off            +55.2        0          +7.7      0         0         SIGNOFF PASS
+L1      top         clock tree          -152.3       -2,419     +4.6      n/a       n/a       836.4 x 228.7 um
+L2      top         global route        failed      n/a        n/a       711%      n/a       836.4 x 228.7 um
+L3      top         global route        -249.5       -59,049    +4.3      yes       n/a       836.4 x 258.7 um
+L4      top         global route        -141.0       -382       +11.3     yes       n/a       836.4 x 258.7 um
+L5      top         detailed route      -21.6        -40        -4.3      yes       12,216    836.4 x 258.7 um
+L6      top         detailed route      -63.6        -992       +5.5      yes       815       836.4 x 258.7 um
+L7      top         detailed route      +35.2        0          +5.3      yes       266       836.4 x 258.7 um
+L8      top         detailed route      +12.6        0          +4.9      yes       270       836.4 x 258.7 um
+L9      top         GDS                 -240.8       -11,858    +8.8      yes       56        836.4 x 258.7 um
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
+
+T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
+reads. An overflow of "yes" means that global routing ended with congestion
+markers that the detailed router then resolved.
 
 S1, first synthesis
 -------------------
@@ -98,11 +117,12 @@ The worst functional path is now in the scheduler's job matching
 The margin is thin and rests on one placement, so clock tree and routing will
 need more. Every ``scan_out`` port has at least +261 ps.
 
-Not run
--------
+Pictures
+--------
 
-Clock trees, global and detailed routing, extraction, and any whole sign-off
-run. Hold figures before the clock tree are indicative only.
+``phmm_tile_final.png`` and ``phmm_top_final.png`` are generated the same way
+from the final DEFs of T4 and L9
+(``make BLOCK=phmm_top build/phmm_top/final.png``, scaled to 1,200 pixels).
 
 Picture
 -------

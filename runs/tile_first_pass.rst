@@ -3,7 +3,7 @@ Tile, first pass to GDS
 
 The tile went from its placed database through the clock tree, global and
 detailed routing, the routed ECO stage and fillers to GDS, and then through
-three whole sign-off runs. The third one (T3) says ``SIGNOFF PASS``.
+four whole sign-off runs. The third and fourth (T3, T4) say ``SIGNOFF PASS``.
 
 ==  ==================================================  ==========  ========  ==========  ==========  =====================
 run what changed                                        setup (ps)  hold      DRC         IR drop     sign-off
@@ -11,11 +11,13 @@ run what changed                                        setup (ps)  hold      DR
 T1  first route                                         +44.3       +9.2      9           not run     not run
 T2  pins kept clear of the M5 straps, inputs buffered   +59.0       +6.8      0           1.47% VSS   FAIL: ir
 T3  strap pitches halved (M5 2.7 um, M6 5.4 um)         +62.6       +6.6      0           within      PASS
+T4  M6 pairs from 0.2 um, M6 band on the pin edge       +55.2       +7.7      0           within      PASS
 ==  ==================================================  ==========  ========  ==========  ==========  =====================
 
 Setup and hold of T1 are the layout's own extraction; those of T2 and T3 are
-the sign-off command's (SS for setup, FF for hold, both modes). T2 and T3 were
-made from the working trees that became commits fc9b786 and 8f84848.
+the sign-off command's (SS for setup, FF for hold, both modes). T2, T3 and T4
+were made from the working trees that became commits fc9b786, 8f84848 and
+4a37644.
 
 T1, pins beside the straps
 --------------------------
@@ -62,8 +64,12 @@ T3, sign-off
     PASS  mutants      2 of 2 items passed
     SIGNOFF PASS phmm_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-``runs/signoff.csv`` holds its figures: 62.6 ps of setup slack, 6.6 ps of
-hold slack, 10.0 mW on the top bench's workload, 5,573 um2 of cells.
+T4 then moved the tile's M6 strap pairs to start at 0.2 um, so that the last
+pair ends 0.15 um short of the north-edge pins, and kept the tile's own M6
+wires out of a 0.34 um band along that edge, for the top's via pads over the
+pins (top runs L7 and L9). ``runs/signoff.csv`` holds T4's figures: 55.2 ps
+of setup slack, 7.7 ps of hold slack, 10.0 mW on the tile bench's workload,
+5,568 um2 of cells.
 
 Clock tree
 ----------

@@ -1,0 +1,134 @@
+Top, first pass to GDS
+======================
+
+The top went from its placed database through the clock tree, routing and
+fillers to GDS with the routed tile as sixteen blocks. It took nine layout
+runs, each started from the stage that the change touched. Slacks are the
+layout's own figures in functional mode (scan_en and scan_mode at 0), SS for
+setup and FF for hold.
+
+====  ===========================================  ==================  ===========  ==========  ==========
+run   change                                       stage reached       WNS (ps)     TNS (ps)    DRC
+====  ===========================================  ==================  ===========  ==========  ==========
+L1    stock clock tree                             clock tree          -152.3       -2,419      n/a
+L2    own trunk, gate copies, balanced roots       global route        failed: overflow up to 711%
+L3    entry SRAMs 60 um apart, spine 90 um         global route        -249.5       -59,049     n/a
+L4    scan flops kept in their fences              global route        -141.0       -382        n/a
+L5    reset copies at the edges                    detailed route      -21.6        -40         12,216
+L6    tile abstract with free pins                 detailed route      -63.6        -992        815
+L7    tile's last M6 pair short of the pins        detailed route      +35.2        0           266
+L8    spine M5 straps off the pin edges            detailed route      +12.6        0           270
+L9    tile M6 wires off its pin edge               GDS                 -240.8       -11,858     56
+====  ===========================================  ==================  ===========  ==========  ==========
+
+L9 is the layout that went to the whole sign-off (below). It was made from the
+working tree of commit edb0edc.
+
+L1, the stock clock tree
+------------------------
+
+Given all 10,000 registers, the sixteen tiles and 27 clock gates at once, the
+tree builder made 20 levels. The tiles' pins saw the clock after 450 ps and
+the spine registers after 670 to 760 ps, so the tiles' registers, 230 ps
+further, came at about 680 ps, over the hierarchy's limit of 600 ps::
+
+    [INFO CTS-0017]     Max level of the clock tree: 21.
+    [INFO CTS-0901]  Latency 462.4 - 718.9 ps, skew 256.4 ps
+
+The top now builds a trunk itself (``flow/phmm_top/clock_trunk.tcl``): a root
+above the clk pin, splits at the centre, the quarters and the eighths with
+double-width wires on M5 to M7, and a tap at each of the eight column
+centres. A tap drives its column's two tile pins, the column's clock gates
+and one buffer for the spine registers; the tree builder only builds below
+the taps. A clock gate whose registers spread over several columns gets a
+copy in each (20 copies), since one gate's tree over 600 um of spine came
+250 ps late. The roots below the taps are then padded until their registers
+meet the tiles' registers, whose tree the tile's view gives
+(``flow/phmm_top/clock_balance.tcl``). The tiles' pins now see the clock at
+270 to 300 ps at SS and every group of registers about 510 ps.
+
+L2 and L3, the spine's height
+-----------------------------
+
+The first global route failed::
+
+    [WARNING GRT-1285] 5037 nets must cross the edge of the area from (390.4, 0.0)
+    to (460.6, 228.7) um, but at these settings the router counts 2057 tracks across it
+
+The tiles close M1 to M6 and M7 runs north-south, so every east-west wire
+of the top runs in the spine, and the SRAMs close M1 to M4 over 42 to 47 um
+of its 60 um. The entry SRAMs now face each other across 60 um, the pulse
+SRAMs across 24 um, and the spine is 90.18 um tall, which takes the die from
+228.69 to 258.66 um. Global routing then closed.
+
+L4, fences
+----------
+
+At L3 a spine group's step registers lay up to 500 um from its tiles. The
+scan swap replaces every flop by a new instance, which belonged to no
+group, so the fences had held none of their registers since the first
+layout. The swap now keeps the group, and the global route's worst slack
+went from -249.5 to -141 ps.
+
+L5, the reset at the ports
+--------------------------
+
+The link ports gate their ready and valid with the core reset, whose flop
+sat at the centre of the spine::
+
+    Startpoint: u_clock_reset.u_core_reset.sync_q$_DFF_P_
+    Endpoint:   pulse_ready (output port clocked by clk)       slack -153.2
+
+The RTL now gives the core reset a third stage in three copies, one for the
+core, one for the west links and one for the east link (design review V16),
+and the layout fences the two outer copies at the middle of their edges.
+
+L5 to L9, the tiles' pin edges
+------------------------------
+
+The first detailed route (L5) left 12,216 violations, almost all shorts between
+the top's wires into the tiles' pins and the tiles themselves. The tile's
+abstract closed every layer over the whole tile, 23 nm past its edge and
+over its pins. Written from the tile's own shapes instead, it left 815
+violations at L6, and with the tile's last M6 strap pair ending short of its
+pins 266 at L7, most of them M6 via pads over the M5 pins against the
+tile's last M6 strap pair and its own M6 wires near the edge::
+
+    violation type: Short
+        srcs: net:net75389 inst:u_tile_0
+        bbox = (9.2690, 84.0960) - (9.3470, 84.1280) on Layer M6
+
+Trimming the spine's M5 straps off the pin edges (L8) changed nothing, and
+closing M4 and M6 along the edges at the top cost 345 ps at global route,
+so that was taken back. The tile now keeps its own M6 wires out of a
+0.34 um band along its north edge as well (L9), and its sign-off passed again.
+L9 routed with 56 violations.
+
+L7 to L9, timing after routing
+------------------------------
+
+The same netlist and floorplan met the clock after routing at L7 (+35.2 ps)
+and missed by 240.8 ps at L9, and global routing read -27.7, -67.9 and
+-330.6 ps at L7, L8 and L9. The global route of the top does not close: at
+L9 it left 11,153 congestion markers after repair, and the detours land on
+the few paths that cross the spine's centre in one cycle::
+
+    -240.8  u_scheduler.ctl_table_beat[1]$_DFF_P_/QN   u_scheduler.u_record_build.table_costs_q[161]$_DFF_P_/D
+    -191.9  u_tile_12/rt_column[13]                     u_spine.u_group_2.col_data[13]$_DFF_P_/D
+    -187.8  u_spine.u_group_3.col_valid$_DFF_P_/QN      u_spine.col_data[42]$_DFF_P_/D
+
+Every one of these met the clock by 45 ps at placement and by 53 ps after the
+clock tree. The routed ECO is for the last few misses and passed L9 on
+unchanged; a round of it at -240 ps had rerouted for over 15 minutes and left
+more violations than it started with. The next step is more routing room at
+the centre (global route with less capacity held back, and the committed
+table set spread less widely), judged at global route.
+
+Hold
+----
+
+Hold repair added about 9,300 buffers at the top, 6,800 of them after the
+clock tree. The roots below the taps are balanced at SS only, and the
+tiles' own trees scale differently from the trunk at FF, so the 5,000
+record inputs of the tiles need padding there. Balancing at both corners is
+not done.
