@@ -31,10 +31,10 @@ gds = "build/phmm_tile/final.gds"
 lib = { slow = "build/phmm_tile/views/phmm_tile_slow.lib", typical = "build/phmm_tile/views/phmm_tile_typical.lib", fast = "build/phmm_tile/views/phmm_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement, through the tiles' scan inputs, which the RTL ties to 0; with scan_en at 0 a tile reads its scan inputs nowhere but on its scan flops' SI pins, as the tile's own equivalence check with scan_en at 0 shows, so they are held at 0 here"
 
 # resets
 [[crossing]]

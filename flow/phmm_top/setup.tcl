@@ -200,7 +200,11 @@ set setup_margin 10
 set hold_margin 8
 
 # global routing
-set route_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
+# Capacity held back for the detailed router. With the tile's share (M2 0.5,
+# M3 0.35, the rest 0.3) the top's global route left 5,625 congestion markers
+# before repair and its detours cost up to 330 ps at the spine's centre; at
+# these values it left 122 and met the clock.
+set route_adjustments {M2 0.35 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_seed 0
 # Fillers of each threshold voltage, since a gap takes the implant of its row.
 set filler_cells {}
