@@ -31,6 +31,7 @@ L6      top         detailed route      -63.6        -992       +5.5      yes   
 L7      top         detailed route      +35.2        0          +5.3      yes       266       836.4 x 258.7 um
 L8      top         detailed route      +12.6        0          +4.9      yes       270       836.4 x 258.7 um
 L9      top         GDS                 -240.8       -11,858    +8.8      yes       56        836.4 x 258.7 um
+L10     top         GDS                 +54.1        0          +6.7      yes       56        836.4 x 258.7 um
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -121,7 +122,7 @@ Pictures
 --------
 
 ``phmm_tile_final.png`` and ``phmm_top_final.png`` are generated the same way
-from the final DEFs of T4 and L9
+from the final DEFs of T4 and L10
 (``make BLOCK=phmm_top build/phmm_top/final.png``, scaled to 1,200 pixels).
 
 Picture

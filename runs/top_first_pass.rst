@@ -19,10 +19,13 @@ L6    tile abstract with free pins                 detailed route      -63.6    
 L7    tile's last M6 pair short of the pins        detailed route      +35.2        0           266
 L8    spine M5 straps off the pin edges            detailed route      +12.6        0           270
 L9    tile M6 wires off its pin edge               GDS                 -240.8       -11,858     56
+L10   less routing capacity held back              GDS                 +54.1        0           56
 ====  ===========================================  ==================  ===========  ==========  ==========
 
-L9 is the layout that went to the whole sign-off (below). It was made from the
-working tree of commit edb0edc.
+L10 is the layout that went to the whole sign-off (below). It was made from
+commit f4c3da7, restarting from L9's clock tree database; its hold slack is
++6.7 ps. A sign-off of L9 was stopped after its first checks (grid,
+placement, crossings, structure and coverage passed) when L10 met the clock.
 
 L1, the stock clock tree
 ------------------------
@@ -120,9 +123,16 @@ the few paths that cross the spine's centre in one cycle::
 Every one of these met the clock by 45 ps at placement and by 53 ps after the
 clock tree. The routed ECO is for the last few misses and passed L9 on
 unchanged; a round of it at -240 ps had rerouted for over 15 minutes and left
-more violations than it started with. The next step is more routing room at
-the centre (global route with less capacity held back, and the committed
-table set spread less widely), judged at global route.
+more violations than it started with.
+
+The global router held back half of M2's capacity and 30 to 35% of the other
+layers', as the tile does. With M2 at 35%, M3 at 20% and the layers above at
+15% (L10), the first global route left 122 congestion markers instead of
+5,625, the repaired global route read +39.3 ps and the detailed route +54.1
+ps, with the same 56 violations as L9. All 56 are V6 cut spacing between the
+top's M6 to M7 via arrays over the tiles' supply straps, which the top's grid
+puts down twice there (its core grid and its grid for the tiles); that is not
+mended yet.
 
 Hold
 ----
