@@ -142,3 +142,30 @@ clock tree. The roots below the taps are balanced at SS only, and the
 tiles' own trees scale differently from the trunk at FF, so the 5,000
 record inputs of the tiles need padding there. Balancing at both corners is
 not done.
+
+Sign-off of L10
+---------------
+
+The whole sign-off of L10 (commit f4c3da7) passed functional setup and hold
+at SS, TT and FF, equivalence and the RTL comparison, crossings, the bench,
+coverage, grid, placement, routing, power and structure. It stayed open on::
+
+    fail hold/shift/FF: -0.018206 ns (at least 0), apb_rst_n to u_clock_reset.u_apb_reset.meta_q$_DFF_P_/D
+    fail port_buffers: 5 ports meet logic with no buffer or pad between: apb_paddr[10], apb_paddr[11], apb_paddr[7], apb_paddr[9], score_ready
+    fail slew/func/TT: 141.03 ps (at most 60), u_pulse_ring.read_macro_q[3]$_DFF_P_/CLK; 5 of 12977 pins over
+    fail drop/VDD: 2.9384 % (at most 2.2), 20.6 mV at u_pulse_ring.u_pulse_ram_2.u_macro (213.776, 129.504)
+    fail all: 80 % (at least 85), 24 of 30 caught
+
+The deck (drc), levels and record had not reported when this record was
+written, after 65 minutes of the run. The shift-mode hold miss is on the one
+input that only the shift constraints time for hold; the layout repairs hold
+under the functional constraints. The top's placement buffers no input yet,
+as the tile's does. The slew sits on leaf nets that take an SRAM's clock pin
+besides their registers. The drop is worst at the pulse SRAMs, whose supply
+reaches the spine's grid only through their own M4 straps. Each is the next
+work, listed in signoff/pending.
+
+The final netlists also passed the project's scan shift simulation (4 tile
+chains of up to 2,166 flops, 16 top chains of up to 9,991 through the
+tiles), the floorplan check on the routed layouts (14 checks), and the SLVT
+share (6.25% overall).
