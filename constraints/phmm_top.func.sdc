@@ -24,6 +24,14 @@ source [file join [file dirname [info script]] phmm_common.sdc]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
+# tiles
+if {[info exists ::env(PHMM_SCAN_FREE)] && $::env(PHMM_SCAN_FREE)} {
+  # The layout takes the tiles' early delays 5% short. Timed flat with the
+  # tile's netlist, hold from the tiles' outputs came out 8.6 ps worse at FF
+  # than the tile's timing view showed.
+  set_timing_derate -early -cell_delay 0.95 [get_lib_cells */phmm_tile]
+}
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
@@ -66,12 +74,19 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # rst_n is an asynchronous pin that only the first synchronizer stage reads in
 # this mode: its delay there is bounded by one clk period
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock of its own, so no hold check applies
-set_false_path -hold -from [get_ports rst_n]
 # apb_rst_n likewise, bounded by one apb_clk period
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n]
-# apb_rst_n has no clock of its own, so no hold check applies
-set_false_path -hold -from [get_ports apb_rst_n]
+if {[info exists ::env(PHMM_SCAN_FREE)] && $::env(PHMM_SCAN_FREE)} {
+  # In test mode the tester drives both resets in step with their clocks, so
+  # the layout repairs their hold as the shift mode times it.
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
+} else {
+  # rst_n has no clock of its own, so no hold check applies
+  set_false_path -hold -from [get_ports rst_n]
+  # apb_rst_n has no clock of its own, so no hold check applies
+  set_false_path -hold -from [get_ports apb_rst_n]
+}
 
 # APB and core crossings
 # The committed set leaves apb_clk flip-flops at the same edge as its request

@@ -38,8 +38,8 @@ and candidate links 580 ps and 430 ps before it.
 Power
 -----
 
-The top has its grid on M8 and M9 and expects flip-chip bumps of each rail
-every 50 um over the M9 straps. The static IR drop budget is 2.2% in the top
+The top has its grid on M8 and M9, with straps of each rail every 10 um on
+both, and expects flip-chip bumps of each rail every 50 um over the M9 straps. The static IR drop budget is 2.2% in the top
 and 0.8% in each tile. SRAM powers of 5 mW per 256x64 and 7 mW per 64x256 macro
 are assumed, from the macros' typical-only models, so the drop figures are
 estimates.

@@ -37,7 +37,9 @@ if {$setup_slack < $eco_setup_limit} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  repair_design
+  if {![info exists eco_design_repair] || $eco_design_repair} {
+    repair_design
+  }
   foreach port $setup_repair_held {
     set_case_analysis 0 [get_ports $port]
   }

@@ -74,6 +74,7 @@ proc tree_root_of {net} {
   }
 }
 
+set memory_buffers 0
 foreach entry $memories {
   lassign $entry inst clock_net
   set clock_name [$clock_net getName]
@@ -112,8 +113,30 @@ foreach entry $memories {
   if {$best eq ""} {
     error "clock tree: no register leaf net under $clock_name for [$inst getName]"
   }
-  $pin connect $best
-  puts "clock tree: [$inst getName] on [$best getName] under $clock_name, driver [expr {$best_distance / 1000.0}] um away"
+
+  # A copy of the leaf's buffer, on the leaf's own input net, drives the
+  # memory alone. Hung on the leaf net itself, the memories slowed its edge
+  # to 141 ps at TT and came 45 to 90 ps after the registers beside them.
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name clock_memory_[incr memory_buffers]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set memory_net [odb::dbNet_create $block ${name}_net]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  set pin_box [$pin getBBox]
+  set memory_box [$inst getBBox]
+  set halo [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
+    set buffer_x [expr {[$memory_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$memory_box xMax] + $halo}]
+  }
+  $buffer setLocation $buffer_x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: [$inst getName] behind $name on [$parent getName] under $clock_name, leaf driver [expr {$best_distance / 1000.0}] um away"
 }
 
 set_dont_touch $trunk_cells

@@ -15,15 +15,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # M7 straps run the whole height, over the tiles, where they meet the tiles'
 # M6 pin straps. They take 0.544 of every 20 um of M7, which leaves that
 # layer to the clock, reset and scan wires that cross the tiles. M8 ties them
-# in the spine, and M9 carries the supply pins.
+# in the spine, and M9 carries the supply pins. No signal runs on M8 or M9,
+# so both stand at a 10 um pitch: at 20 and 40 um the SRAMs' current crossed
+# up to 20 um of M8, and the first routed top dropped 2.94% at the pulse
+# SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 20.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,9 +42,14 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # memories
 # The SRAMs' supply pins are M4 straps across each macro, which the spine's
-# M5 straps cross.
+# M5 straps cross. M7 straps of their own over each SRAM take its current
+# straight down from M8. With only the core's M7, at a 20 um pitch, a pulse
+# SRAM's current ran up to 8 um along the M6 straps over it.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} -halo 2.0
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.5 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 
@@ -84,6 +92,49 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "grid: $trimmed M5 straps end at the first spine row"
+
+# M6 straps outside the spine
+# The core grid also draws M6 straps in the channels between the tiles,
+# which lead nowhere and were stretched over the tiles to the nearest M7
+# strap. Their vias there met those of the tiles' grid 1 nm apart (56 cut
+# spacing markers on the first routed tops), so they are taken out with
+# every via on them.
+set spine_low [expr {round($spine_bottom * $dbu)}]
+set spine_high [expr {round($spine_top * $dbu)}]
+set removed {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      if {[$box yMin] < $spine_high && [$box yMax] > $spine_low} {
+        continue
+      }
+      lappend removed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+set removed_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach strap $removed {
+        lassign $strap x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "grid: [llength $removed] M6 straps outside the spine taken out, with $removed_vias vias"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(BUILD_DIR)/reports/grid_$net.rpt

@@ -138,6 +138,7 @@ set scan_lockup DLLx1_ASAP7_75t_R
 set scan_buffer BUFx2_ASAP7_75t_R
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.55
 set place_seed 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -218,6 +219,10 @@ foreach vt {R L SL} {
 }
 
 # routed ECO margins (ps)
+# Design repair stays out of the top's ECO. On the extracted wires it found
+# 215 slew limits that the sign-off does not hold against the top, and its
+# 830 buffers left the router with 4,907 violations that it could not close.
+set eco_design_repair 0
 set eco_setup_margin 0
 set eco_hold_margin 2
 set eco_setup_limit -50
