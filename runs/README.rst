@@ -23,7 +23,7 @@ T2      tile        sign-off            +59.0        0          +6.8      0     
 T3      tile        sign-off            +62.6        0          +6.6      0         0         SIGNOFF PASS
 T4      tile        sign-off            +55.2        0          +7.7      0         0         SIGNOFF PASS
 L1      top         clock tree          -152.3       -2,419     +4.6      n/a       n/a       836.4 x 228.7 um
-L2      top         global route        failed      n/a        n/a       711%      n/a       836.4 x 228.7 um
+L2      top         global route        failed       n/a        n/a       711%      n/a       836.4 x 228.7 um
 L3      top         global route        -249.5       -59,049    +4.3      yes       n/a       836.4 x 258.7 um
 L4      top         global route        -141.0       -382       +11.3     yes       n/a       836.4 x 258.7 um
 L5      top         detailed route      -21.6        -40        -4.3      yes       12,216    836.4 x 258.7 um
@@ -32,6 +32,7 @@ L7      top         detailed route      +35.2        0          +5.3      yes   
 L8      top         detailed route      +12.6        0          +4.9      yes       270       836.4 x 258.7 um
 L9      top         GDS                 -240.8       -11,858    +8.8      yes       56        836.4 x 258.7 um
 L10     top         GDS                 +54.1        0          +6.7      yes       56        836.4 x 258.7 um
+L11     top         sign-off (part)     +44.8        0          +3.8      yes       0         836.4 x 258.7 um
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9

@@ -11,7 +11,7 @@ setup and FF for hold.
 run   change                                       stage reached       WNS (ps)     TNS (ps)    DRC
 ====  ===========================================  ==================  ===========  ==========  ==========
 L1    stock clock tree                             clock tree          -152.3       -2,419      n/a
-L2    own trunk, gate copies, balanced roots       global route        failed: overflow up to 711%
+L2    own trunk, gate copies, balanced roots       global route        overflow     n/a         n/a
 L3    entry SRAMs 60 um apart, spine 90 um         global route        -249.5       -59,049     n/a
 L4    scan flops kept in their fences              global route        -141.0       -382        n/a
 L5    reset copies at the edges                    detailed route      -21.6        -40         12,216
@@ -20,6 +20,7 @@ L7    tile's last M6 pair short of the pins        detailed route      +35.2    
 L8    spine M5 straps off the pin edges            detailed route      +12.6        0           270
 L9    tile M6 wires off its pin edge               GDS                 -240.8       -11,858     56
 L10   less routing capacity held back              GDS                 +54.1        0           56
+L11   buffers, reset hold, SRAM clocks, grid       GDS                 +24.1        0           0
 ====  ===========================================  ==================  ===========  ==========  ==========
 
 L10 is the layout that went to the whole sign-off (below). It was made from
@@ -169,3 +170,61 @@ The final netlists also passed the project's scan shift simulation (4 tile
 chains of up to 2,166 flops, 16 top chains of up to 9,991 through the
 tiles), the floorplan check on the routed layouts (14 checks), and the SLVT
 share (6.25% overall).
+
+L11, the open items of L10 mended
+---------------------------------
+
+Layout L11 (commit c2a3354) takes the same RTL and floorplan as L10 and
+changes the flow at each place that the sign-off of L10 pointed to:
+
+- The top's placement now buffers every switching input at its pin, as the
+  tile's does (196 buffers).
+- In the layout, rst_n and apb_rst_n get a hold check against their clocks,
+  as the shift mode times them. Hold repair then covers the path from
+  apb_rst_n to the first stage of its synchronizer.
+- Each SRAM's clock now comes from its own copy of the nearest register leaf's
+  buffer, on that leaf's input net. On the leaf net itself the SRAM pins
+  slowed the leaf's edge to 141 ps at TT and came up to 90 ps after the
+  registers.
+- The layout takes the tiles' early delays 5% short, which covers the 8.6 ps
+  by which flat timing found hold from the tiles' outputs worse than the
+  tile's timing view.
+- The grid has M7 straps of its own over each SRAM and M8 and M9 straps
+  every 10 um instead of 20 and 40. No signal runs on M8 or M9. An IR probe
+  on the L10 database with the sign-off's own instance powers read 2.37%
+  with the old grid, 2.04% with the M7 straps alone and 1.25% with both.
+  The core grid's M6 straps outside the spine are taken out with their vias.
+  They led nowhere and doubled the tiles' grid vias, which made the 56 V6
+  cut spacing violations of L9 and L10.
+- The routed ECO no longer runs design repair on the top. On L11 it found
+  215 slew limits on the extracted wires, added 830 buffers and left the
+  router with 4,907 violations that it did not close. Without it the ECO
+  added 276 hold buffers and routed clean.
+
+==========================  ==============  ==============
+figure                      L10             L11
+==========================  ==============  ==============
+routing violations          56              0
+layout setup / hold (ps)    +54.1 / +6.7    +24.1 / +6.0
+hold buffers                about 9,300     about 7,500
+==========================  ==============  ==============
+
+Sign-off of L11
+---------------
+
+The sign-off of L11 ran the layout, timing, logic and lvs groups (``signoff
+run --only layout,timing,logic,lvs``, 36 minutes). Every check in them
+passed. The four that the run lists as failed (slack, electrical, clocks, ir)
+failed only on their pending rows, which now had nothing under them, and the
+rows were removed. The lines that L10 missed read::
+
+    pass hold/shift/FF: 0.003842 ns (at least 0), u_spine.u_group_1.desc_q[107]$_DFF_P_/QN to u_spine.u_group_1.score_data[69]$_DFF_P_/SI
+    pass port_buffers: 0 ports meet logic with no buffer or pad between
+    pass slew/func/TT: 27.231 ps (at most 60), u_spine.u_group_1.tile_rst_n$_DFF_P_/CLK; 0 of 12977 pins over
+    pass drop/VDD: 1.3626 % (at most 2.2), 9.54 mV at u_pulse_ring.u_pulse_ram_2.u_macro (213.776, 129.504)
+    pass drop/VSS: 1.3283 % (at most 2.2), 9.3 mV at u_pulse_ring.u_pulse_ram_0.u_macro (148.382, 129.12)
+
+Functional setup is +44.8 ps at SS, and hold is +3.8 ps at FF in both
+modes, on a scan input in spine group 1. This hold margin is thin. The
+function group (bench, mutants, coverage, gatesim) did not run on L11, and
+neither did levels, goals and record, which need a whole run.
