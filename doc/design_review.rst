@@ -355,3 +355,23 @@ recursion. The faults found are below.
        stall-held share is within its limit. The top's drop is judged with
        the measured figure.
      - Stall-held power check; sign-off power and IR of both levels.
+   * - V21
+     - The kit's fakeram_256x64 abstract puts signal pins 24 nm from the
+       ends of its own M4 supply straps, where the deck wants 40 nm. The
+       sign-off's deck marks these pairs in every pulse SRAM, and no
+       placement or routing of the top can move them.
+     - medium
+     - No change to the macro, which the plan fixes. The deck's item stays
+       open, and a check of our own shows that each marker lies between a
+       pin and a strap of one SRAM's abstract.
+     - Sign-off deck of the top (layout L10); make macro-pin-spacing.
+   * - V22
+     - The SRAMs' clock pins hung on the register leaf nets slowed those
+       leaves' edges to 141 ps at TT and came 45 to 90 ps after the
+       registers beside them, which put the skew through the hierarchy at
+       131.8 ps against 100.
+     - high
+     - Each SRAM is now driven by its own copy of the leaf's buffer on the
+       leaf's input net. Skew through the hierarchy is 74.1 ps at SS on
+       layout L11.
+     - Clock check of the top's sign-off; make clock-hierarchy.

@@ -228,3 +228,23 @@ Functional setup is +44.8 ps at SS, and hold is +3.8 ps at FF in both
 modes, on a scan input in spine group 1. This hold margin is thin. The
 function group (bench, mutants, coverage, gatesim) did not run on L11, and
 neither did levels, goals and record, which need a whole run.
+
+The project's own checks on L11, with the sign-off's netlist and parasitics
+of that run and the tile's of T4:
+
+============================================  ===========================  ============================
+check                                         L10                          L11
+============================================  ===========================  ============================
+flat setup at SS / FF (ps)                    +55.2 / not read             +44.1 / +253.9
+flat hold at SS / FF (ps)                     not read / -5.3              +27.9 / +4.3
+clock insertion, latest at SS (ps)            590.9                        541.3
+clock skew through the hierarchy SS/TT/FF     131.8 / 105.9 / 93.6         74.1 / 59.9 / 51.6
+SRAM clock pins at SS (ps)                    505.1 to 590.9               505.1 to 541.3
+floorplan check on the routed layout          14 pass                      14 pass
+scan shift through the 16 top chains          pass                         pass
+SLVT share, top / overall                     13.40% / 6.25%               13.89% / 6.42%
+============================================  ===========================  ============================
+
+The latest clock pin through the hierarchy is still an SRAM's
+(u_entry.u_entry_ram_1 at 541.3 ps at SS), and the top's own registers
+span 470.0 to 517.8 ps. Stall-held power was not measured again on L11.
