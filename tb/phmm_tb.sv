@@ -1733,6 +1733,90 @@ module phmm_tb;
     new_reads();
     for (int k = 0; k < 6; k++) next_job(k % 6, 16);
     wait_reported();
+
+    reload_commit_sweep();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // commit that lands in the reload after a core reset
+
+  // A commit that CORE_READY still lets through must reach every job after the reset in full
+  // (Carnotite-PHMM interface, Commit). At 200 MHz its change falls before the reload's copy,
+  // but with apb_clk at 14 clk periods, near the slow end of the range that the specification's
+  // clock argument covers, it can fall in the reload's table beats or load. The core must then
+  // copy the set again before COMMIT_PENDING clears. A commit started at an apb_clk edge changes
+  // the set at the third edge after it, and round r starts the shortest core reset so that the
+  // first clk edge to see the change is RELOAD_EDGE_FIRST + r edges after the one at which the
+  // pin falls. Edge 38 is the one at which the reload has read table beat 0 and can still
+  // acknowledge the commit, which the core must not do. The job that follows is offered after
+  // COMMIT_PENDING has cleared, so it must score with the committed set in full.
+  localparam real SLOW_APB_PERIOD = 15.0;
+  localparam int RELOAD_EDGE_FIRST = 36;
+  localparam int RELOAD_EDGE_LAST = 40;
+
+  task automatic set_apb_period(input real period);
+    @(apb_cb);
+    apb_period = period;
+    apb_drive_delay = 0.2 * period;
+    commit_margin = 3.0 * period + 10.0 * clk_period;
+    repeat (2) @(apb_cb);
+  endtask
+
+  task automatic reload_commit_sweep();
+    image_t image;
+    int taken;
+    real clk_measured, apb_measured, apb_normal;
+    taken = 0;
+    apb_normal = apb_period;
+    set_apb_period(SLOW_APB_PERIOD);
+    @(cb);
+    clk_measured = $realtime;
+    repeat (4) @(cb);
+    clk_measured = ($realtime - clk_measured) / 4.0;
+    @(apb_cb);
+    apb_measured = $realtime;
+    repeat (2) @(apb_cb);
+    apb_measured = ($realtime - apb_measured) / 2.0;
+
+    for (int offset = RELOAD_EDGE_FIRST; offset <= RELOAD_EDGE_LAST; offset++) begin
+      bit accepted;
+      int delay;
+      real reference_time, phase;
+
+      // New thresholds, and in each table beat b a TM of context 4b + 1 that lies about 80
+      // above or below the last one, so that a copy that missed a beat scores far off.
+      get_random_image(image);
+      apb_write(ADDR_WIDTH, image[ADDR_WIDTH >> 2]);
+      apb_write(ADDR_AMPLITUDE, image[ADDR_AMPLITUDE >> 2]);
+      for (int beat = 0; beat < 4; beat++) begin
+        logic [31:0] word;
+        word = image[(ADDR_TRANSITIONS >> 2) + 2 * (4 * beat + 1)];
+        if ((offset - RELOAD_EDGE_FIRST) % 2 == 0) word[7:0] += 8'd80;
+        apb_write(ADDR_TRANSITIONS + 12'(8 * (4 * beat + 1)), word);
+      end
+
+      // The pin falls at the clk edge delay + 2 after the round's apb_clk edge.
+      @(apb_cb);
+      reference_time = $realtime;
+      @(cb);
+      phase = $realtime - reference_time;
+      delay = int'($floor((3.0 * apb_measured - phase) / clk_measured)) - offset;
+      repeat (delay) @(cb);
+      core_reset_start(16);
+      wait (rst_n == 1'b0);
+      commit(-1, accepted);
+      if (accepted) taken++;
+      core_reset_wait();
+      new_reads(READS_USED);
+      wait_links_ready();
+      wait_applied();
+      repeat (2) @(apb_cb);
+      next_job((offset + 7) % PAIRS, 4);
+      wait_reported();
+    end
+    if (taken == 0) fail("no commit accepted at the reload");
+    $display("reload commits: %0d of %0d accepted", taken, RELOAD_EDGE_LAST - RELOAD_EDGE_FIRST + 1);
+    set_apb_period(apb_normal);
   endtask
 
   // APB reset alone, with traffic on the core
