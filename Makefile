@@ -90,7 +90,8 @@ SIGNOFF_STEPS = signoff-tile signoff-top equivalence \
   scan-shift-tile scan-shift-top scan-shift-bad \
   flat-timing flat-timing-bad clock-hierarchy clock-hierarchy-bad \
   stall-power stall-power-bad slvt-share slvt-share-bad \
-  reset-xcheck stall-latency macro-pin-spacing macro-pin-spacing-bad
+  reset-xcheck reset-xcheck-bad stall-latency stall-latency-bad \
+  macro-pin-spacing macro-pin-spacing-bad
 
 signoff:
 	rm -rf $(BUILD)/phmm_tile $(BUILD)/phmm_top

@@ -34,7 +34,7 @@ done
 [ -d "$rtl_dir" ] || fail "missing RTL folder $rtl_dir"
 rtl_dir=$(cd "$rtl_dir" && pwd)
 
-out=build/own_checks/reset_xcheck
+out=${OWN_CHECK_OUT:-build/own_checks/reset_xcheck}
 mkdir -p "$out" || fail "cannot create $out"
 log=$out/sim.log
 
