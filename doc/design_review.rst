@@ -364,7 +364,8 @@ recursion. The faults found are below.
      - No change to the macro, which the plan fixes. The deck's item stays
        open, and a check of our own shows that each marker lies between a
        pin and a strap of one SRAM's abstract.
-     - Sign-off deck of the top (layout L10); make macro-pin-spacing.
+     - Sign-off deck of the top (layouts L10 and L11); make
+       macro-pin-spacing.
    * - V22
      - The SRAMs' clock pins hung on the register leaf nets slowed those
        leaves' edges to 141 ps at TT and came 45 to 90 ps after the

@@ -32,11 +32,17 @@ L7      top         detailed route      +35.2        0          +5.3      yes   
 L8      top         detailed route      +12.6        0          +4.9      yes       270       836.4 x 258.7 um
 L9      top         GDS                 -240.8       -11,858    +8.8      yes       56        836.4 x 258.7 um
 L10     top         GDS                 +54.1        0          +6.7      yes       56        836.4 x 258.7 um
-L11     top         sign-off (part)     +44.8        0          +3.8      yes       0         836.4 x 258.7 um
+L11     top         sign-off            +44.8        0          +3.8      yes       0         sign-off OPEN: mutants, drc
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
-reads. An overflow of "yes" means that global routing ended with congestion
+reads. L11's whole sign-off stays open only on the items in
+``signoff/pending`` (the top's mutant bar and the kit's deck inside the
+pulse SRAMs' abstract).
+
+``signoff.csv`` is generated: the sign-off command writes each level's main
+figures into it on a run with ``--record`` (T4 for the tile, L11 for the
+top), and its record check compares every later run with them. An overflow of "yes" means that global routing ended with congestion
 markers that the detailed router then resolved.
 
 S1, first synthesis
@@ -123,7 +129,7 @@ Pictures
 --------
 
 ``phmm_tile_final.png`` and ``phmm_top_final.png`` are generated the same way
-from the final DEFs of T4 and L10
+from the final DEFs of T4 and L11
 (``make BLOCK=phmm_top build/phmm_top/final.png``, scaled to 1,200 pixels).
 
 Picture

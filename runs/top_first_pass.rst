@@ -247,4 +247,67 @@ SLVT share, top / overall                     13.40% / 6.25%               13.89
 
 The latest clock pin through the hierarchy is still an SRAM's
 (u_entry.u_entry_ram_1 at 541.3 ps at SS), and the top's own registers
-span 470.0 to 517.8 ps. Stall-held power was not measured again on L11.
+span 470.0 to 517.8 ps.
+
+Whole sign-off of L11
+---------------------
+
+The whole sign-off of L11 (``signoff run signoff/phmm_top.toml``, command
+version 1.6d, 58 minutes on commit 3e44f8e's design) passed every check of
+the function, logic, timing, layout and lvs groups except the two open
+items, and levels and goals passed as well::
+
+    PASS  bench        12 of 12 items passed
+    PASS  gatesim      16 of 16 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+    OPEN  drc          3 of 4 items passed
+    PASS  levels       1 of 1 items passed
+    FAIL  record       17 of 20 items passed
+
+The record failed because ``runs/signoff.csv`` still held L10's figures
+(hold -18.2 ps, cell area 13,837 um2, wire length 1.822 m). A second whole run
+with ``--record`` (59 minutes) gave the same results, wrote L11's figures into
+the file and ended::
+
+    SIGNOFF OPEN phmm_top (not signed off): 27 passed; open: mutants, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open items stand in ``signoff/pending`` with their figures.
+
+A clean clone of commit 72001e5 rebuilt both levels with ``make
+BLOCK=phmm_tile final views gds`` and ``make BLOCK=phmm_top final gds`` in 19
+minutes at 8 threads. The tile's and the top's final DEFs, the tile's views
+and the top's synthesis netlist came out byte for byte equal to those of L11,
+and both GDS files equal by KLayout's ``strmcmp`` (they differ only in their
+time stamps). ``make signoff`` as a whole (rebuild, both sign-offs and every
+own check in one command) has not been run end to end.
+
+The deck gave the same 108 M4.S.2 markers as on L10, at the same places,
+inside the abstracts of the four pulse SRAMs. ``make macro-pin-spacing`` on
+this run's markers placed every one of them on one of the 276 pin and strap
+pairs of an SRAM's own abstract, and its bad case (one marker moved off a
+pair) failed as it must. The mutant check caught 25 of 30 again, with the
+same five survivors (9, 12, 14, 18, 21), and noted that it did not try the
+survivors for differences that no output uses, because the design is too
+large.
+
+=====================================  ==============  ==============
+figure (sign-off)                      L10             L11
+=====================================  ==============  ==============
+setup, func, SS (ps)                   +60.7           +44.8
+hold, func and shift, FF (ps)          -18.2 (shift)   +3.8
+hold, func, SS / TT (ps)               not read        +27.9 / +17.4
+clock slew, TT (ps)                    141.0           27.2
+clock skew / port skew (ps)            not read        63.5 / 12.2
+IR drop, VDD (%)                       2.94            1.36
+cell area (um2)                        13,837          14,425
+wire length (m)                        1.822           1.882
+power in the workload (mW)             225.3           225.6
+=====================================  ==============  ==============
+
+With L11's extraction of both levels, stall-held power is 10.63% of full
+load in standard cells (``make stall-power``: 30.5 mW against 287.1 mW,
+the SRAMs at 15.9 mW in both apart). The earlier 10.5% was measured on L7
+with the top's wires estimated.
