@@ -38,12 +38,23 @@ L11     top         sign-off            +44.8        0          +3.8      yes   
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
 reads. L11's whole sign-off stays open only on the items in
 ``signoff/pending`` (the top's mutant bar and the kit's deck inside the
-pulse SRAMs' abstract).
+pulse SRAMs' abstract). An overflow of "yes" means that global routing ended
+with congestion markers that the detailed router then resolved.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 35f73be, which gave the core reset its third
+stage after layout run L5. T4 and L11 were made from that RTL. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded here with the run that shows it.
+
+Sign-off figures
+----------------
 
 ``signoff.csv`` is generated: the sign-off command writes each level's main
 figures into it on a run with ``--record`` (T4 for the tile, L11 for the
-top), and its record check compares every later run with them. An overflow of "yes" means that global routing ended with congestion
-markers that the detailed router then resolved.
+top), and its record check compares every later run with them.
 
 S1, first synthesis
 -------------------
