@@ -35,7 +35,7 @@ SCAN_SHIFT_BAD_CASES ?= tile_open tile_skip tile_swap top_swap
 SCAN_SHIFT_BAD_tile_open = phmm_tile --fault open --chain 2
 SCAN_SHIFT_BAD_tile_skip = phmm_tile --fault skip --chain 3
 SCAN_SHIFT_BAD_tile_swap = phmm_tile --fault swap --chain 0 --other-chain 1
-SCAN_SHIFT_BAD_top_swap = phmm_top --fault swap --chain 6 --other-chain 7 --position 1000
+SCAN_SHIFT_BAD_top_swap = phmm_top --fault swap --chain 6 --other-chain 7
 
 scan-shift-bad:
 	@status=0; for case in $(SCAN_SHIFT_BAD_CASES); do \

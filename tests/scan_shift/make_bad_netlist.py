@@ -63,7 +63,18 @@ def main():
     args = parser.parse_args()
 
     chains = read_chains(args.record)
-    position = args.position if args.position is not None else len(chains.get(args.chain, [])) // 2
+    position = args.position
+    if position is None:
+        position = len(chains.get(args.chain, [])) // 2
+        if args.fault == "swap" and args.other_chain in chains:
+            # The stitch sets each layout's chain lengths, so a swap starts in
+            # the middle of the shorter chain, at the first place where both
+            # chains hold a flop.
+            length = min(len(chains.get(args.chain, [])), len(chains[args.other_chain]))
+            position = length // 2
+            while position < length and not all(
+                    chains[chain][position]["kind"] == "flop" for chain in (args.chain, args.other_chain)):
+                position += 1
     with open(args.netlist) as netlist:
         lines = netlist.read().split("\n")
 
