@@ -281,8 +281,45 @@ BLOCK=phmm_tile final views gds`` and ``make BLOCK=phmm_top final gds`` in 19
 minutes at 8 threads. The tile's and the top's final DEFs, the tile's views
 and the top's synthesis netlist came out byte for byte equal to those of L11,
 and both GDS files equal by KLayout's ``strmcmp`` (they differ only in their
-time stamps). ``make signoff`` as a whole (rebuild, both sign-offs and every
-own check in one command) has not been run end to end.
+time stamps).
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` then ran in that clone (commit 9d852f0). It rebuilt both
+levels, ran both whole sign-offs and the equivalence in 87 minutes::
+
+    SIGNOFF PASS phmm_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN phmm_top (not signed off): 27 passed; open: mutants, drc; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock is not applicable there because the clone has no locked copy beside
+it, and both record checks passed against the committed ``runs/signoff.csv``.
+To fit the session, the loop was then stopped and its remaining steps were
+run as the same make targets in four queues side by side, in the same
+clone.
+
+================================================  ===========================================
+step                                              result
+================================================  ===========================================
+floorplan check, routed layouts and bad cases     pass, bad cases fail as they must
+scan shift, tile and top                          pass (4 and 16 chains)
+scan shift bad cases                              **failed**: see below
+flat timing, SS and FF                            pass, +44.1 / +253.9 setup, +27.9 / +4.3 hold
+flat timing bad cases (six)                       each fails as it must
+clock through the hierarchy, SS, TT and FF        pass, 541.3 ps latest, skew 74.1 / 59.9 / 51.6
+clock hierarchy bad case                          fails as it must
+stall-held power and its bad case                 pass (10.63%), bad case fails as it must
+SLVT share and its bad case                       pass, bad case fails as it must
+reset check, stall latency and their faults       pass, planted faults fail as they must
+SRAM pin spacing and its bad case                 pass, bad case fails as it must
+================================================  ===========================================
+
+The scan shift check's bad case on the top named position 1000 of chains 6
+and 7, but on L11 chain 7 has 641 places (four of them tile chains). The
+bad netlist could not be made, so ``make scan-shift-bad`` failed. Commit
+4486337 starts the swap in the middle of the shorter chain, where both hold
+a flop; on L11 the check then fails chains 6 and 7, as it must. That fixed
+case was run in the working build, not again in the clone.
 
 The deck gave the same 108 M4.S.2 markers as on L10, at the same places,
 inside the abstracts of the four pulse SRAMs. ``make macro-pin-spacing`` on
