@@ -31,3 +31,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.032]
+
+[[goal]]
+figure = "die_area_um2"         # the outline at 62% utilization of the scan netlist, fixed at RTL freeze
+max = 8125

@@ -85,3 +85,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_window_cycles"  # mean cycles per job in the sustained workload
 max = 268                       # 256 to score, at most 12 to change windows
+
+[[goal]]
+figure = "die_area_um2"         # sixteen tiles at 62%, channels and the spine, fixed at RTL freeze
+max = 216400
