@@ -94,3 +94,12 @@ SCAN_SIM_OPTIONS = -nospecify --threads 1 --build-threads 1
 
 # stall-power dump: unpacked arrays in the VCD, one worker beside the main thread
 POWER_SIM_OPTIONS = --threads 1 --build-threads 1 +vcd_arrays
+
+# reset sweep: one worker beside the main thread, and the design's registers and
+# memories starting at random values drawn from START_SEED. The design's own
+# assertions are left out of these runs, because from a random start they fire
+# in the first cycles, before the reset synchronizers have acted.
+START_SEED ?= 1
+SWEEP_SIM_OPTIONS = --threads 1 --build-threads 1
+RANDOM_START_OPTIONS = --two-state=random:$(START_SEED) --two-state-fast --two-state-module phmm_top \
+  --two-state-no-assert
