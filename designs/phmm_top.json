@@ -79,7 +79,8 @@
       "+test=commit +seed=5",
       "+test=backpressure +seed=6",
       "+test=malformed +seed=7",
-      "+test=review +seed=8"
+      "+test=review +seed=8",
+      "+test=reset_shortest +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

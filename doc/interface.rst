@@ -134,9 +134,10 @@ Each discarded candidate set sends one error word, and every discard sets
 ERRORS.PAIR_MISMATCH. A lost or damaged header therefore costs only the job
 that it belongs to, and the two streams realign by themselves. A discarded job
 also clears its pair's entry-valid bit, because the pair's next window no
-longer follows a scored one. A window discarded alone changes nothing else, so
-after a lost candidate set the pair's next job continues from the exit column
-of the pair's last scored window.
+longer follows a scored one. A window discarded alone sends no word and leaves
+the entry-valid bit of its pair as it was, so after a lost candidate set the
+pair's next job continues from the exit column of the pair's last scored
+window.
 
 A job without the first-window flag whose pair has had no entry column written
 since the last core reset, or since its last discarded job, is scored from the
@@ -173,13 +174,26 @@ bits        score word
 An error word carries the candidate set's pair, bit 29 and bit 31, and 0 in
 every other field. A core reset is the one exception to the handshake rule:
 ``score_valid`` falls with it even while ``score_ready`` is low, and the words
-in flight are lost. When ``score_ready`` stays low, the result stage holds the
-scores of three jobs, and then the scheduler stalls the tiles.
+in flight are lost.
+
+The result stage has room for three jobs. A job takes its place at its first
+step, or when it is discarded, and gives it up when its last word has been
+taken. The scheduler starts a job only while there is room, so every job that
+has started also finishes. When ``score_ready`` stays low, the band therefore
+finishes the two jobs behind the one on the link and then stalls, and the next
+job starts once the last word of the held job has been taken. A job that waits
+in the result stage with its scores offers its first word at most eight cycles
+after the last word of the job before it has been taken. After a long hold,
+for example, the second and third jobs follow the first at once, and the
+fourth job's first word comes at least 256 cycles after the first job's last
+word.
 
 APB registers
 -------------
 
 APB transfers complete in their access phase (``apb_pready`` is 1 outside reset).
+A read returns the register as it stood at the start of its access phase, and a
+write takes effect at the end of it.
 Reads of an address that is not listed return 0 with ``apb_pslverr`` 1, and
 writes there are ignored with ``apb_pslverr`` 1. The table registers form the
 write set. A write to CTRL.COMMIT copies the write set into the committed set,
@@ -207,8 +221,7 @@ address         access  reset       register
 
 Bits that a register does not list read 0. Writes to ID and STATUS are
 ignored without an error, CTRL reads 0, and a CTRL write with bit 0 at 0 does
-nothing. When a write of 1 to an ERRORS bit meets a new error of that kind in
-the same cycle, the bit stays set. The reset values of the tables are
+nothing. The reset values of the tables are
 MATCH 6, MISMATCH 48, INSERT 40, MERGE 24 in every entry, and TM 2, TIO 30, TIE
 10, TDO 36, TDE 12, TG 20 in every context.
 
@@ -232,17 +245,54 @@ set. APB writes to the write set may continue at any time, and reads return the
 write set.
 
 Requests that meet
-~~~~~~~~~~~~~~~~~~
+------------------
 
 * A commit and an APB write in the same transfer cannot happen, because APB
   carries one transfer at a time. A write after a commit changes only the write
   set.
 * A commit while a transfer is pending, or while the core is in reset or
   reloading, is refused with ``apb_pslverr``.
+* A write of 1 to an ERRORS bit and a new error of that kind at the same
+  ``apb_clk`` edge: the bit stays set. An error sets its bit at an ``apb_clk``
+  edge a few cycles after the beat or job that caused it. So for any one edge,
+  if a read whose access phase begins there does not yet show the error, a
+  write of 1 whose access phase ends there leaves the bit set, and if the read
+  shows it, the write clears it.
 * A pulse-ring read and a window write on one SRAM in one cycle: the read goes
   first and the link waits one cycle. The order is not visible at the ports.
 * An entry-column prefetch and a write-back of the same pair: the prefetch waits
   for the write-back.
+* A job that could start while the result stage is full waits for room (see
+  Score link).
+* A read-back of a tile's exit columns and the next job's exit writes: the
+  read-back must end by the limit given under Tile below.
+
+Tile
+----
+
+The tile is hardened once and placed sixteen times. Its ports (Carnotite-PHMM
+specification, Tile ports) form an interface of their own, which the scheduler
+drives through the spine, and three of its rules are given here.
+
+The tile does not read the present bit (bit 11) of its descriptor. A tile whose
+descriptor lacks the bit scores the candidate that the other fields describe,
+presents both window scores with ``rt_score_valid`` and keeps its exit columns
+for read-back, exactly as for a present candidate. Only the result stage tells
+present candidates from absent ones, by the count ``n``, and it sends no word
+for a candidate ``c >= n``.
+
+A read-back request names a beat from 0 to 31, and beats 24 to 31 hold no exit
+slots. A request for one of them gives a beat of 0, with ``rt_column_valid`` and
+at the same time as any other beat.
+
+A job's exit columns are overwritten by the next job one well at a time. A
+request for a beat of well A returns the job's values in every record up to and
+including the record of well A's step 126 of the next job, and a request for a
+beat of well B likewise up to and including the record of well B's step 126.
+Later requests must not be made, because they may return values of the next
+job. For example, beat 0 can still be read in the record of well A's step 126,
+and beats 12 to 23 in an empty record between the two wells' steps 126 and in
+the record of well B's step 126.
 
 Resets
 ------

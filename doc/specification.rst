@@ -348,7 +348,8 @@ on ``rt_column`` in the next cycle. Beat ``b`` holds well ``floor(b/12)``, slots
 and of slot ``2m+1`` in bits 63:32, A in the low half of each. ``rt_score_valid``
 follows at most eight cycles after the record of well B's step 149 leaves the
 pin register, and the exit slots are final by then, so read-back starts after
-it. Beats 24 to 31 are not used. The spine adds two register stages on the way out and two on the
+it. Beats 24 to 31 and the exact end of the retention are given in the
+interface document (Carnotite-PHMM interface, Tile). The spine adds two register stages on the way out and two on the
 way back, so a read-back beat requested in the scheduler's output register
 reaches the entry-column unit five cycles later.
 

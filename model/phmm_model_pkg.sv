@@ -27,6 +27,7 @@
 //   entry_values(entry, j)                                   entry values field for column j
 //   column_info(template, column)                            one column register field
 //   column_beat(column, m)                                   slots 2m and 2m+1 as a read-back beat
+//   readback_beat(exit_a, exit_b, beat)                      read-back beat 0 to 31 of a tile
 //   score_long(windows, rows, bases, transitions, entry, boundary)   unwindowed band
 //   check_chain(windows, rows, bases, transitions, entry)    long band against chained windows
 //   compare_chain(windows, window_rows, long_rows, bases, transitions, entry)   the same, rows per side
@@ -348,6 +349,14 @@ package phmm_model_pkg;
   function automatic logic [63:0] column_beat(input column_t column, input int m);
     /*verilator no_inline_task*/
     return {column[2*m+1], column[2*m]};
+  endfunction
+
+  // Beats 24 to 31 hold no slots and read as 0.
+  function automatic logic [63:0] readback_beat(input column_t exit_a, input column_t exit_b, input int beat);
+    /*verilator no_inline_task*/
+    if (beat < 12) return column_beat(exit_a, beat);
+    if (beat < 24) return column_beat(exit_b, beat - 12);
+    return 64'd0;
   endfunction
 
   // Unwindowed band over several windows, held by diagonal offset d = j - i + 12

@@ -1,8 +1,8 @@
-# Four-state reset check and stall latency, each also on a copy of the RTL
-# with a planted fault, which it must fail
-#   make reset-xcheck-bad stall-latency-bad
+# Four-state reset check, stall latency and reset sweep, each also on a copy of
+# the RTL with a planted fault, which it must fail
+#   make reset-xcheck-bad stall-latency-bad reset-sweep reset-sweep-bad
 
-.PHONY: reset-xcheck-bad stall-latency-bad
+.PHONY: reset-xcheck-bad stall-latency-bad reset-sweep reset-sweep-bad
 
 RTL_BAD_DIR = $(BUILD)/own_checks/bad
 
@@ -23,3 +23,11 @@ reset-xcheck-bad:
 
 stall-latency-bad:
 	$(call rtl_check_bad,stall_latency,tests/stall_latency/two_spine_stages.patch,latency)
+
+reset-sweep:
+	scripts/reset_sweep.sh
+
+# The planted fault needs only the runs of its own list.
+reset-sweep-bad: export RESET_SWEEP_RUNS = tests/reset_sweep/bad_runs.txt
+reset-sweep-bad:
+	$(call rtl_check_bad,reset_sweep,tests/reset_sweep/apb_reset_request.patch,[0-9]* of [0-9]* runs failed)

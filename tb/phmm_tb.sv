@@ -1655,7 +1655,7 @@ module phmm_tb;
       if (cycle >= stall_from && cb.cand_ready) stall_broken = 1;
     end
     stall_end = $realtime;
-    score_hold_low = 0;
+    release_held_jobs();
     if (stall_broken) fail("the block did not stall while score_ready was held low");
     wait_reported();
 
@@ -2402,6 +2402,7 @@ module phmm_tb;
     next_job(19, 16);
     wait_reported(40000);
     check_errors();
+    errors_clear_sweep();
   endtask
 
   // window boundaries, jobs of one pair close together, stalls at job edges, gaps
@@ -2510,6 +2511,9 @@ module phmm_tb;
     next_window[pair_centre] = 9;
   endtask
 
+`include "phmm_reset_tests.svh"
+`include "phmm_interface_checks.svh"
+
   // -------------------------------------------------------------------------
   // main
 
@@ -2554,7 +2558,7 @@ module phmm_tb;
       "backpressure": begin start(24, 12); test_backpressure(); end
       "malformed": begin start(20, 10); test_malformed(); end
       "review": begin start(20, 10); test_review(); end
-      default: fail($sformatf("unknown test %s", test_name));
+      default: run_reset_test(test_name);
     endcase
     wait_reported();
     if (jobs_reported == 0) fail("no job reported");

@@ -18,7 +18,6 @@ module phmm_tile_tb;
     bit parity;
     bit rewrite;
     bit idle_steps;
-    bit present;
     template_t template;
     descriptor_set_t descriptors;
     window_rows_t [1:0] rows;
@@ -287,7 +286,6 @@ module phmm_tile_tb;
     jobs[n].parity = (n == 0) ? 1'(pick(2)) : !jobs[n-1].parity;
     jobs[n].rewrite = rewrite;
     jobs[n].idle_steps = 0;
-    jobs[n].present = 1;
     jobs[n].transitions = transitions;
     jobs[n].hand[0] = -1;
     jobs[n].hand[1] = -1;
@@ -358,7 +356,7 @@ module phmm_tile_tb;
       n = read_queue[0].job;
       beat = read_queue[0].beat;
       expect_cycle.push_back(cycle + READ_LATENCY);
-      expect_beat.push_back(column_beat(jobs[n].exit_column[beat / 12], beat % 12));
+      expect_beat.push_back(readback_beat(jobs[n].exit_column[0], jobs[n].exit_column[1], beat));
       expect_job.push_back(n);
     end
     void'(read_queue.pop_front());
@@ -447,6 +445,15 @@ module phmm_tile_tb;
     while (reads_left(n) > 0) send_empty(1, 0, 1);
   endtask
 
+  function automatic read_t own_read(input int n, input int beat);
+    read_t request;
+    request.job = n;
+    request.tile = tile_number;
+    request.beat = beat;
+    return request;
+  endfunction
+
+  // Every beat of the job once, in order or shuffled, then one of the beats 24 to 31.
   function automatic void queue_reads(input int n);
     int order [24];
     for (int b = 0; b < 24; b++) order[b] = b;
@@ -466,11 +473,9 @@ module phmm_tile_tb;
         request.beat = pick(24);
         read_queue.push_back(request);
       end
-      request.job = n;
-      request.tile = tile_number;
-      request.beat = order[b];
-      read_queue.push_back(request);
+      read_queue.push_back(own_read(n, order[b]));
     end
+    read_queue.push_back(own_read(n, 24 + n % 8));
   endfunction
 
   // monitor
@@ -510,22 +515,20 @@ module phmm_tile_tb;
           int n;
           n = score_job.pop_front();
           void'(score_cycle.pop_front());
-          if (jobs[n].present) begin
-            if (rt_score !== {jobs[n].score[1], jobs[n].score[0]})
-              mismatch($sformatf("job %0d %s scores: tile A %0d B %0d, model A %0d B %0d", n, jobs[n].label,
-                                 rt_score[15:0], rt_score[31:16], jobs[n].score[0], jobs[n].score[1]));
-            for (int v = 0; v < 2; v++)
-              if (jobs[n].hand[v] >= 0 && int'(jobs[n].score[v]) != jobs[n].hand[v])
-                mismatch($sformatf("job %0d %s well %0d: model %0d, hand %0d", n, jobs[n].label, v,
-                                   jobs[n].score[v], jobs[n].hand[v]));
-            scores_checked++;
-            queue_reads(n);
-          end
+          if (rt_score !== {jobs[n].score[1], jobs[n].score[0]})
+            mismatch($sformatf("job %0d %s scores: tile A %0d B %0d, model A %0d B %0d", n, jobs[n].label,
+                               rt_score[15:0], rt_score[31:16], jobs[n].score[0], jobs[n].score[1]));
+          for (int v = 0; v < 2; v++)
+            if (jobs[n].hand[v] >= 0 && int'(jobs[n].score[v]) != jobs[n].hand[v])
+              mismatch($sformatf("job %0d %s well %0d: model %0d, hand %0d", n, jobs[n].label, v,
+                                 jobs[n].score[v], jobs[n].hand[v]));
+          scores_checked++;
+          queue_reads(n);
         end
       end else begin
         if (rt_score_valid !== 1'b0) mismatch("rt_score_valid unknown");
         if (score_job.size() > 0 && cycle > score_cycle[0] + SCORE_DEADLINE) begin
-          if (jobs[score_job[0]].present) mismatch($sformatf("job %0d: no rt_score_valid in time", score_job[0]));
+          mismatch($sformatf("job %0d: no rt_score_valid in time", score_job[0]));
           void'(score_job.pop_front());
           void'(score_cycle.pop_front());
         end
@@ -571,7 +574,7 @@ module phmm_tile_tb;
 
   // Steps of jobs first..last. Stops before the record of stop_step when that is not negative.
   task automatic run_segment(input int first, input int last, input int stop_step = -1);
-    int step, next;
+    int step, next, limit;
     step = jobs[first].start - 24;
     next = first;
     for (int n = 0; n < job_count; n++) begin
@@ -604,12 +607,25 @@ module phmm_tile_tb;
         continue;
       end
 
+      // The previous job's reads end before the next job's step 126, except three at the
+      // limit of each well's retention: beat 0 in the record of well A's step 126, and beats
+      // 13 and 12 in an empty record after it and in the record of well B's step 126.
+      limit = -1;
       for (int n = first + 1; n <= last; n++)
-        if (step == jobs[n].start + 126) finish_reads(n - 1);
+        if (step == jobs[n].start + 126) begin
+          finish_reads(n - 1);
+          limit = n - 1;
+        end
 
-      send(OP_STEP, step_record(step, 0, first, last));
+      if (limit >= 0) read_queue.push_front(own_read(limit, 0));
+      send(OP_STEP, step_record(step, 0, first, last), 0, limit >= 0);
+      if (limit >= 0) begin
+        read_queue.push_front(own_read(limit, 13));
+        send_empty(1, 0, 1);
+      end
       stall_point();
-      send(OP_STEP, step_record(step, 1, first, last));
+      if (limit >= 0) read_queue.push_front(own_read(limit, 12));
+      send(OP_STEP, step_record(step, 1, first, last), 0, limit >= 0);
       for (int n = first; n <= last; n++)
         if (step == jobs[n].start + 149) begin
           score_job.push_back(n);
@@ -744,7 +760,7 @@ module phmm_tile_tb;
       n = random_job(gap, rewrite, transitions, (test_name == "descriptors") ? k % 4 : -1,
                      entry_choice, row_choice, settings);
       jobs[n].idle_steps = chance(50);
-      if (test_name == "descriptors" && k == 9) jobs[n].present = 0;
+      if (k % 3 == 1) jobs[n].descriptors[tile_number][D_PRESENT] = 1'b0;
       jobs[n].label = $sformatf("(entry %0d rows %0d gap %0d)", entry_choice, row_choice, gap);
     end
     segment_last[0] = job_count - 1;
