@@ -6,7 +6,8 @@ Every run that decided something, failed ones too. Slacks are at SS (0.63 V,
 estimated parasitics and ideal clocks, so hold is only indicative. The first
 pass of both levels to GDS and sign-off is in ``tile_first_pass.rst`` and
 ``top_first_pass.rst``; its rows below are summaries (routed figures are the
-layout's own extraction unless marked sign-off).
+layout's own extraction unless marked sign-off). ``handoff.rst`` records the
+first hand-off of both levels' views, made from T4 and L11.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
