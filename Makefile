@@ -91,7 +91,7 @@ SIGNOFF_STEPS = signoff-tile signoff-top equivalence \
   flat-timing flat-timing-bad clock-hierarchy clock-hierarchy-bad \
   stall-power stall-power-bad slvt-share slvt-share-bad \
   reset-xcheck reset-xcheck-bad stall-latency stall-latency-bad \
-  reset-sweep reset-sweep-bad macro-pin-spacing macro-pin-spacing-bad
+  reset-sweep reset-sweep-bad handoff handoff-bad
 
 signoff:
 	rm -rf $(BUILD)/phmm_tile $(BUILD)/phmm_top

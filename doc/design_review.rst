@@ -376,3 +376,58 @@ recursion. The faults found are below.
        leaf's input net. Skew through the hierarchy is 74.1 ps at SS on
        layout L11.
      - Clock check of the top's sign-off; make clock-hierarchy.
+
+Review of the layouts
+---------------------
+
+Once both levels had been through a whole sign-off (tile T4, top L11), the
+layouts were read again for what they leave to buffers, to exceptions and to
+the kit. The cases below were found, and each was worked at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covering test or run
+   * - W1
+     - The GDS merge wrote the LEF shapes of fakeram_256x64 and
+       fakeram7_64x256 into their cells. The deck took the SRAMs as drawn
+       and counted the abstract's own pin-to-strap spacing (108 M4.S.2
+       markers on L11), which had been held open as a fault of the tool.
+     - medium
+     - The merge now writes both kit SRAMs as empty cells, as the
+       platform's own merge leaves a macro without a layout. The deck and
+       LVS take them as black boxes, and the deck passes on L11. The
+       stand-in spacing check was removed with the open item.
+     - Sign-off deck and LVS of the top on L11 (``runs/closure.rst``);
+       make gds-bad.
+   * - W4
+     - Five mutants of the top survive (9, 12, 14, 18, 21), one short of
+       the bar, and the sign-off cannot look for differences that no output
+       uses at this size.
+     - low
+     - A third attempt worked each survivor through the legal port
+       sequences of the specification and simulated it beside the
+       unmutated RTL. None changes a port, so no test can catch it, and the
+       mutant draw stays as it is. The item stays open.
+     - Top mutant check (25 of 30); tb/KNOWN_MISSES.rst.
+   * - W5
+     - Registers that nothing uses are placed, clocked and scanned: TG of
+       the twelve contexts that are never homopolymers (8 bits each, 96
+       flops a tile, 1,536 in all), and the pin register's record bits
+       319 to 286, 112 and the two column-valid bits.
+     - low
+     - Bits 319 to 286 are already absent from the synthesized tile (256
+       of the pin register's 320 bits remain). Bits 112, 113 and 129 carry
+       transition costs in table-write records, so they are read. The 96 TG
+       flops are read by the column feeder's context multiplexer and only
+       their effect is masked later, by the homopolymer flag in the band
+       cell, so the synthesis keeps them even with its option that drops
+       registers on which no output depends (8,661 flops either way). They
+       stay, listed for a later area and power release, because removing
+       them needs an RTL change.
+     - Tile synthesis with and without that option (``runs/closure.rst``).

@@ -12,8 +12,8 @@ GDS_CELL_LAYOUTS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 GDS_KIT = $(GDS_TECHNOLOGY) $(GDS_LAYER_PROPERTIES) $(GDS_TECH_LEF) $(GDS_CELL_LEFS) $(GDS_CELL_LAYOUTS)
 
 # macros of the top
-# The kit ships no layout of its fakeram macros, so they stay black boxes of
-# their LEF pins, as the sign-off takes a macro that has no GDS.
+# The kit ships no layout of its fakeram macros, so they are written as empty
+# cells, which the sign-off takes as black boxes.
 GDS_MACRO_LEFS_phmm_top = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TILE_LEF)
 GDS_MACRO_LAYOUTS_phmm_top = $(BUILD)/phmm_tile/final.gds

@@ -35,7 +35,7 @@ def arguments():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--layout", action="append", default=[], help="GDS whose cells replace the LEF views")
     parser.add_argument("--black-box", action="append", default=[],
-                        help="macro with no layout, kept as its LEF pins")
+                        help="macro with no layout, written as an empty cell")
     return parser.parse_args()
 
 
@@ -338,6 +338,20 @@ def main():
         raise ValueError(f"{args.def_file} gave {len(tops)} top cells")
     top = tops[0]
 
+    # black boxes
+    # A macro without a layout is written as an empty cell, as the platform's
+    # own merge leaves it. Metal from its LEF would count as drawn geometry at
+    # the deck, and the abstract's own spacing would then be marked.
+    black_boxes = set()
+    for name in args.black_box:
+        cell = layout.cell(name)
+        if cell is None or not cell_has_shapes(layout, cell):
+            findings.fail(f"black box {name} has no LEF view in the DEF's libraries")
+            continue
+        black_boxes.add(name)
+        cell.clear_insts()
+        cell.clear_shapes()
+
     # DEF read by this script
     routing = {name for name, _, _ in targets if re.fullmatch(r"M\d+", name)}
     contents = DefContents(args.def_file, routing, lef_vias(args.tech_lef))
@@ -464,10 +478,8 @@ def main():
             if not cell_has_shapes(layout, cell):
                 findings.fail(f"{master} ({count} instances) is an empty cell")
         elif master in args.black_box:
-            if cell is None or not cell_has_shapes(layout, cell):
-                findings.fail(f"black box {master} has no LEF pins either")
-            else:
-                print(f"note: {master} ({count} instances) has no layout and stays a black box of its LEF pins")
+            if master in black_boxes:
+                print(f"note: {master} ({count} instances) has no layout and is written as an empty cell")
         else:
             findings.fail(f"{master} ({count} instances) has no layout in the GDS files given")
 
