@@ -3,8 +3,12 @@
 set period 10000
 
 # clocks
-create_clock -name clk -period $period [get_ports clk]
-create_clock -name apb_clk -period $period [get_ports apb_clk]
+# The tester drives both clocks in shift, at one period and with their rising
+# edges together at the pins. Every path between them is timed on that
+# relation, with the latencies of both trees.
+set waveform [list 0 [expr {$period / 2}]]
+create_clock -name clk -period $period -waveform $waveform [get_ports clk]
+create_clock -name apb_clk -period $period -waveform $waveform [get_ports apb_clk]
 
 # scan
 # shift mode: every flop takes its scan input and every clock gate is open
@@ -40,12 +44,25 @@ set_output_delay {*}$apb -max $budget $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # APB and core crossings
-# The two shift clocks come from separate pins with no fixed phase, and the
-# functional crossings keep their synchronizers: one period bounds each path.
-set_max_delay $period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-# apb_clk and clk are unrelated, so hold has no meaning from one to the other
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
-# the same bound the other way
-set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-# clk and apb_clk are unrelated, so hold has no meaning from one to the other
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+# The lockup hops of the four chains through the apb_clk flops are timed both
+# ways. The D pins below end the functional crossings, and with scan_en at 1
+# every scan flop takes SI, so they capture nothing in shift. Their setup is
+# still timed, their hold from the other clock is not.
+set core_crossing_data [get_pins {
+  u_apb.u_request_sync.meta_q*/D
+  u_apb.u_apb_reset_sync.meta_q*/D
+  u_apb.g_error_return*.u_error_return_sync.meta_q*/D
+  u_pulse_cost.costs_table_q*/D
+  u_pulse_cost.stick_table_q*/D
+  u_pulse_cost.thresholds_q*/D
+  u_scheduler.u_record_build.table_costs_q*/D
+}]
+set apb_crossing_data [get_pins {
+  u_apb.u_acknowledge_sync.meta_q*/D
+  u_apb.u_core_ready_sync.meta_q*/D
+  u_apb.g_error*.u_error_sync.meta_q*/D
+}]
+# scan flop D pins in clk that no shift cycle captures
+set_false_path -hold -from [get_clocks apb_clk] -to $core_crossing_data
+# scan flop D pins in apb_clk that no shift cycle captures
+set_false_path -hold -from [get_clocks clk] -to $apb_crossing_data

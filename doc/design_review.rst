@@ -431,3 +431,18 @@ the kit. The cases below were found, and each was worked at its cause.
        stay, listed for a later area and power release, because removing
        them needs an RTL change.
      - Tile synthesis with and without that option (``runs/closure.rst``).
+   * - W2
+     - The shift constraints declared clk and apb_clk unrelated, with hold
+       false paths both ways and a maximum delay that ignored latency. The
+       lockup-latch hops of the four chains through the apb_clk flops were
+       therefore checked neither for hold nor against the skew of the two
+       trees.
+     - medium
+     - Both clocks are now constrained as the tester drives them, at one
+       10 ns period with rising edges together, and every path between
+       them is timed with propagated latencies. Hold exceptions remain only
+       on the D pins that end functional crossings, which capture nothing
+       while scan_en is 1. The eight hops pass setup and hold at SS and FF
+       by more than 4.2 ns. The integration notes state the relation.
+     - Slack and crossing checks of the top's sign-off on L11
+       (``runs/shift_crossings.rst``).
