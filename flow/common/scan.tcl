@@ -396,9 +396,15 @@ proc place_beside {inst neighbour} {
   $inst setPlacementStatus PLACED
 }
 
-proc write_chain_record {path chains_rows} {
+# A new stitch drops the copy of the placed order that the clock tree stage
+# leaves beside the placed DEF, since the floorplan check of the placed
+# layout would read that copy first.
+proc write_chain_record {path chains_rows {when "after the stitch"}} {
+  if {$when eq "after the stitch"} {
+    file delete [file join [file dirname $path] place.scan_chains.tsv]
+  }
   set channel [open $path w]
-  puts $channel "# scan chains in shift order, written by the layout flow after the stitch"
+  puts $channel "# scan chains in shift order, written by the layout flow $when"
   puts $channel "# chain\tposition\tkind\tinstance\tin_pin\tout_pin\tinverting\tclock"
   foreach rows $chains_rows {
     foreach row $rows {

@@ -14,6 +14,17 @@ set_dont_use $dont_use_cells
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
+
+# scan order by leaf clock net
+# The stitch after placement crossed leaf nets at nearly every hop, and hold
+# repair then put about 2,900 buffers on those hops. The placed order stays
+# beside the placed DEF for the floorplan check of that stage.
+source $flow_dir/common/scan_reorder.tcl
+set build $::env(BUILD_DIR)
+lassign [reorder_scan_chains $build/scan_chains.tsv] placed_rows reordered_rows
+write_chain_record $build/place.scan_chains.tsv $placed_rows
+write_chain_record $build/scan_chains.tsv $reordered_rows "after the reorder by leaf clock net"
+
 read_constraints_built $::env(SDC_FILE)
 estimate_parasitics -placement
 report_stage_timing cts_tree

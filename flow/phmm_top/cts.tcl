@@ -39,19 +39,33 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets [list $apb_net]] \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 
-# balance against the tiles
+# scan order by leaf clock net
+# The placed order crossed leaf nets at almost every hop, and about 3,600
+# hold buffers stood on those hops. The placed order stays beside the placed
+# DEF for the floorplan check of that stage.
+source $flow_dir/common/scan_reorder.tcl
+set build $::env(BUILD_DIR)
+lassign [reorder_scan_chains $build/scan_chains.tsv] placed_rows reordered_rows
+write_chain_record $build/place.scan_chains.tsv $placed_rows
+write_chain_record $build/scan_chains.tsv $reordered_rows "after the reorder by leaf clock net"
+
+# balance against the tiles, at SS and FF
 read_constraints_built $::env(SDC_FILE)
-set balance_scene slow
 set tile_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
     lappend tile_pins [$inst getName]/$clock_port
   }
 }
-set tile_latency [tile_tree_latency $tile_lib]
-puts "clock balance: the tile's own tree takes $tile_latency ps"
-balance_clock_roots [concat $tap_nets $gated_nets] $tile_pins $tile_latency \
-  $balance_samples $balance_tolerance $pad_buffer $pad_step $balance_rounds
+set tile_latencies {}
+foreach {scene corner} $repair_corners {
+  set view $tile_views/phmm_tile_[dict get {SS slow TT typical FF fast} $corner].lib
+  set point [dict get $balance_tile_points $scene]
+  dict set tile_latencies $scene [tile_tree_latency $view $point]
+  puts [format "clock balance: the tile's %s register at %s is %.1f ps behind its clock pin" $point $corner [dict get $tile_latencies $scene]]
+}
+balance_clock_roots [concat $tap_nets $gated_nets] $tile_pins $tile_latencies $balance_tolerances \
+  $balance_samples $pad_buffer $pad_delays $balance_rounds
 
 # memories onto the nearest leaf net of the register tree
 # A leaf net qualifies if buffers alone lead up to the memory's own clock net,

@@ -163,8 +163,8 @@ proc read_views {} {
 # runs in the spine's south band from a root above the clk pin to a tap at
 # each column centre, and the tree builder works only below the taps. The
 # trees below are then padded at their roots until they meet the tiles'
-# registers. The SRAMs leave the clock while the trees are built and join
-# the nearest free-running leaf net after.
+# registers at both corners. The SRAMs leave the clock while the trees are
+# built and join the nearest free-running leaf net after.
 set clock_port clk
 set apb_clock_port apb_clk
 set trunk_y 86.94
@@ -179,10 +179,22 @@ set clock_estimate_layer M5
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 25
-set pad_buffer BUFx8_ASAP7_75t_L
-set pad_step 25.0
+
+# root balance
+# The roots are padded against the tiles' registers at SS and FF. At SS no
+# root may stay more than 12 ps before the tile's latest register, which
+# protects the setup of the paths out of the tiles. At FF
+# the aim is the middle of the tile's registers (about 110 to 129 ps behind
+# its pin), because the hold of the tiles' outputs starts at its earliest
+# ones. The pads are RVT: an RVT BUFx8 loses 47% of its SS delay at FF, an
+# LVT one 41%, about as the tile's tree does, so RVT pads bring the roots
+# some 6 ps earlier at FF for the same place at SS. Delays are those of a
+# second pad on a root at each corner.
+set pad_buffer BUFx8_ASAP7_75t_R
+set pad_delays {slow 31.0 fast 16.5}
 set balance_samples 24
-set balance_tolerance 12
+set balance_tolerances {slow 12 fast 8}
+set balance_tile_points {slow max fast middle}
 set balance_rounds 8
 set memory_masters {fakeram_256x64 fakeram7_64x256}
 set memory_clock_pin clk
