@@ -10,15 +10,20 @@ SCAN_SHIFT_DIR = $(BUILD)/scan_shift
 SCAN_SHIFT_TIMEOUT ?= 900
 SCAN_SHIFT_SEED ?= 1
 
-scan_shift_netlist = $(BUILD)/$(1)/$(if $(filter phmm_tile,$(1)),$(SCAN_SHIFT_TILE_STAGE),$(SCAN_SHIFT_STAGE)).v
+scan_shift_stage = $(if $(filter phmm_tile,$(1)),$(SCAN_SHIFT_TILE_STAGE),$(SCAN_SHIFT_STAGE))
+scan_shift_netlist = $(BUILD)/$(1)/$(call scan_shift_stage,$(1)).v
+# The clock tree stage reorders the chains and keeps the placed order beside
+# the placed layout, so a stage's own record goes first.
+scan_shift_record = $(firstword $(wildcard $(BUILD)/$(1)/$(call scan_shift_stage,$(1)).scan_chains.tsv) \
+  $(BUILD)/$(1)/scan_chains.tsv)
 
 # The top's chains run through the tiles' chains, so the top is simulated with
 # the tile's netlist and checked against both records.
-SCAN_SHIFT_ARGS_phmm_tile = --block phmm_tile --record $(BUILD)/phmm_tile/scan_chains.tsv \
+SCAN_SHIFT_ARGS_phmm_tile = --block phmm_tile --record $(call scan_shift_record,phmm_tile) \
   --sdc constraints/phmm_tile.shift.sdc
-SCAN_SHIFT_ARGS_phmm_top = --block phmm_top --record $(BUILD)/phmm_top/scan_chains.tsv \
+SCAN_SHIFT_ARGS_phmm_top = --block phmm_top --record $(call scan_shift_record,phmm_top) \
   --sdc constraints/phmm_top.shift.sdc \
-  --tile-netlist $(call scan_shift_netlist,phmm_tile) --tile-record $(BUILD)/phmm_tile/scan_chains.tsv \
+  --tile-netlist $(call scan_shift_netlist,phmm_tile) --tile-record $(call scan_shift_record,phmm_tile) \
   $(foreach model,$(wildcard rtl/macro_models/*.sv),--macro-model $(model))
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(SIM_COMMAND)" \
