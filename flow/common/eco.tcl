@@ -23,6 +23,17 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 foreach port $functional_holds {
   unset_case_analysis [get_ports $port]
 }
+
+# port hold margins
+# A level may ask for more hold on the paths from some input ports than its
+# own budgets give, where a wider view counts the ports from another clock
+# reference. Their minimum input delay is lowered by the margin while hold is
+# repaired, and the constraints are read again after.
+set port_margins [expr {[info exists eco_port_hold_margins] ? $eco_port_hold_margins : {}}]
+foreach {ports margin} $port_margins {
+  set_input_delay {*}$::core -min [expr {-$margin}] [get_ports $ports]
+  puts "eco: hold of the paths from $ports repaired with $margin ps more"
+}
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "eco: routed functional setup slack [format %.1f $setup_slack] ps, hold slack [format %.1f $hold_slack] ps"
 
@@ -48,6 +59,9 @@ if {$setup_slack < $eco_setup_limit} {
     unset_case_analysis [get_ports $port]
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+  if {[llength $port_margins]} {
+    read_constraints_built $::env(SDC_FILE)
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD_DIR)/reports/eco.drc.rpt -or_seed $route_seed -verbose 1
