@@ -405,6 +405,37 @@ the kit. The cases below were found, and each was worked at its cause.
        stand-in spacing check was removed with the open item.
      - Sign-off deck and LVS of the top on L11 (``runs/closure.rst``);
        make gds-bad.
+   * - W2
+     - The shift constraints declared clk and apb_clk unrelated, with hold
+       false paths both ways and a maximum delay that ignored latency. The
+       lockup-latch hops of the four chains through the apb_clk flops were
+       therefore checked neither for hold nor against the skew of the two
+       trees.
+     - medium
+     - Both clocks are now constrained as the tester drives them, at one
+       10 ns period with rising edges together, and every path between
+       them is timed with propagated latencies. Hold exceptions remain only
+       on the D pins that end functional crossings, which capture nothing
+       while scan_en is 1. The eight hops pass setup and hold at SS and FF
+       by more than 4.2 ns. The integration notes state the relation.
+     - Slack and crossing checks of the top's sign-off on L11
+       (``runs/shift_crossings.rst``).
+   * - W3
+     - Hold was mended by buffers, not at its cause: 3,753 hold buffers in
+       each tile and 7,475 at the top (T4, L11), with the top's hold at FF
+       +3.8 ps. The chains were stitched before the clock tree, so most
+       hops joined flops on different leaf clock nets, and the top's roots
+       were aimed at the tile's latest register at SS only.
+     - medium
+     - After the tree, each chain is reordered so that it visits each leaf
+       net's flops in one go, keeping its ends, latches and length. The
+       top's roots are padded against the tile's latest register at SS and
+       the middle of its registers at FF, with RVT pads. Hold buffers fell
+       to 1,095 a tile and 4,025 at the top (21,545 in the block, from
+       67,523), and hold at FF rose to +11.7 ps (tile) and +4.9 ps (top),
+       where the top's worst is now a scan input port.
+     - Whole sign-off of T5 and L12; make scan-shift, check-floorplan,
+       clock-hierarchy (``runs/hold_at_cause.rst``).
    * - W4
      - Five mutants of the top survive (9, 12, 14, 18, 21), one short of
        the bar, and the sign-off cannot look for differences that no output
@@ -431,18 +462,3 @@ the kit. The cases below were found, and each was worked at its cause.
        stay, listed for a later area and power release, because removing
        them needs an RTL change.
      - Tile synthesis with and without that option (``runs/closure.rst``).
-   * - W2
-     - The shift constraints declared clk and apb_clk unrelated, with hold
-       false paths both ways and a maximum delay that ignored latency. The
-       lockup-latch hops of the four chains through the apb_clk flops were
-       therefore checked neither for hold nor against the skew of the two
-       trees.
-     - medium
-     - Both clocks are now constrained as the tester drives them, at one
-       10 ns period with rising edges together, and every path between
-       them is timed with propagated latencies. Hold exceptions remain only
-       on the D pins that end functional crossings, which capture nothing
-       while scan_en is 1. The eight hops pass setup and hold at SS and FF
-       by more than 4.2 ns. The integration notes state the relation.
-     - Slack and crossing checks of the top's sign-off on L11
-       (``runs/shift_crossings.rst``).

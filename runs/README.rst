@@ -34,6 +34,8 @@ L8      top         detailed route      +12.6        0          +4.9      yes   
 L9      top         GDS                 -240.8       -11,858    +8.8      yes       56        836.4 x 258.7 um
 L10     top         GDS                 +54.1        0          +6.7      yes       56        836.4 x 258.7 um
 L11     top         sign-off            +44.8        0          +3.8      yes       0         sign-off OPEN: mutants, drc
+T5      tile        sign-off            +63.9        0          +11.7     0         0         SIGNOFF PASS
+L12     top         sign-off            +71.7        0          +4.9      yes       0         see closure.rst
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9

@@ -63,3 +63,63 @@ registers on which no output depends, and with the one that removes unread
 registers at the end. Both gave 27,638 cells and 8,661 registers, the same as
 T4. The 96 TG flops a tile (1,536 in the block) therefore stay, listed for a
 later area and power release, because only an RTL change can remove them.
+
+Shift crossings and hold
+------------------------
+
+The scan hops between ``clk`` and ``apb_clk`` in shift mode are recorded in
+``shift_crossings.rst``, and the move of hold from buffers to its cause (scan
+order by leaf clock net, the top's roots balanced at SS and FF) in
+``hold_at_cause.rst``. That work made the tile T5 and the top L12, which
+were then rebuilt from one commit (below).
+
+The top's mutants
+-----------------
+
+The five survivors (9, 12, 14, 18 and 21) were worked through a third time,
+now against the legal port sequences of the specification, and each was
+simulated beside the unmutated RTL: the bench's runs and 570,000 cycles of
+random legal traffic with lost and damaged headers, 124 core resets, 84 APB
+resets and 601 commits at three ``apb_clk`` periods. No output differed for
+any of the five. The random bench was a scratch bench and is not kept; on
+its first setting it caught 23 of the 25 mutants that the bench catches. The
+argument for each survivor is in ``tb/KNOWN_MISSES.rst``. The mutant check
+gave 25 of 30 again (``--only mutants`` on the RTL of L11), so the pending
+row stays with this third attempt named.
+
+Flat hold of the scan inputs (L12 to L13)
+-----------------------------------------
+
+L12 was rebuilt from one commit and its project checks were run on it. Flat
+timing of the top with its tiles failed hold at FF on nine paths from the
+scan inputs::
+
+   FAIL hold: worst hold slack at FF is -8.0 ps at u_entry.g_quarter[1].quarter[29]$_DFF_P_/SI (from scan_in[5]), 9 endpoint(s) fail, -34.8 ps in total
+
+The top alone read +4.9 ps on the same path. The port budgets count from
+the mean clock arrival of the registers that a timing run sees: the top's
+own when the top is timed alone, every register of the tiles as well in
+flat timing. At FF the tiles' registers lie before the top's, so the flat
+reference is earlier and the port paths lose hold. The layout flow's own
+session, with both corners loaded, read the path as +23.7 ps. The routed
+ECO now lowers the scan inputs' minimum input delay by 40 ps while it
+repairs hold (``eco_port_hold_margins`` in the top's settings) and reads
+the constraints again after. On L12's route this added 105 hold buffers,
+and the router ended with no violation. The result is L13. The L12 whole
+sign-off was stopped once L13 existed, after 27 checks had passed, and its
+record was not written.
+
+Flat timing of L13 passes at SS and FF, but the worst hold at FF is now on
+the other input ports of the links (+0.5 ps from ``pulse_valid``, +2.7 ps
+from ``cand_valid``), for the same reason. They meet the limit and are left
+for the next layout, which should give every input port that margin.
+
+=====================================  ===========  ===========
+flat timing, worst slack (ps)          L12          L13
+=====================================  ===========  ===========
+setup at SS                            +63.9        +63.9
+hold at SS                             +14.7        +26.5
+setup at FF                            +277.7       +277.8
+hold at FF                             -8.0         +0.5
+endpoints failing hold at FF           9            0
+=====================================  ===========  ===========
