@@ -35,7 +35,8 @@ L9      top         GDS                 -240.8       -11,858    +8.8      yes   
 L10     top         GDS                 +54.1        0          +6.7      yes       56        836.4 x 258.7 um
 L11     top         sign-off            +44.8        0          +3.8      yes       0         sign-off OPEN: mutants, drc
 T5      tile        sign-off            +63.9        0          +11.7     0         0         SIGNOFF PASS
-L12     top         sign-off            +71.7        0          +4.9      yes       0         see closure.rst
+L12     top         GDS                 +71.7        0          +4.9      yes       0         flat hold -8.0 ps at FF
+L13     top         sign-off            +71.7        0          +9.4      yes       0         deck cut by time-out
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -56,7 +57,7 @@ Sign-off figures
 ----------------
 
 ``signoff.csv`` is generated: the sign-off command writes each level's main
-figures into it on a run with ``--record`` (T4 for the tile, L11 for the
+figures into it on a run with ``--record`` (T5 for the tile, L11 for the
 top), and its record check compares every later run with them.
 
 S1, first synthesis
@@ -143,7 +144,7 @@ Pictures
 --------
 
 ``phmm_tile_final.png`` and ``phmm_top_final.png`` are generated the same way
-from the final DEFs of T4 and L11
+from the final DEFs of T5 and L13
 (``make BLOCK=phmm_top build/phmm_top/final.png``, scaled to 1,200 pixels).
 
 Picture

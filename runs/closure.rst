@@ -123,3 +123,69 @@ setup at FF                            +277.7       +277.8
 hold at FF                             -8.0         +0.5
 endpoints failing hold at FF           9            0
 =====================================  ===========  ===========
+
+Whole sign-off of T5 and L13
+----------------------------
+
+Both layouts come from commit cd92c33. T5 was made at d74d4c1 and rebuilt at
+cd92c33 from its floorplan, which gave the same final DEF. The whole
+sign-off of each level ran with ``--record`` (version 1.6d, the top with
+``-j 6``), and the project checks of ``make signoff`` ran as the same make
+targets, several side by side. Flat timing and the clock through the
+hierarchy read the tile's whole sign-off and a parasitics run of the top
+(``--only parasitics``, the same extraction as the whole run), so that they
+could run beside the whole run.
+
+The tile's whole run gave ``SIGNOFF PASS`` (27 passed; frozen, macros,
+antenna, rebuilt, levels, faults and record not applicable) and wrote T5's
+figures into ``signoff.csv``: setup +63.9 ps at SS, hold +11.7 ps at FF,
+IR drop 0.75% (VSS, limit 0.8%), 10.06 mW on the workload.
+
+The top's whole run of L13 stopped at its two-hour time-out before it ended,
+so it has no verdict and wrote no record. By then 25 checks had passed,
+frozen, rebuilt and antenna were not applicable, and mutants was open on
+its pending row (25 of 30 caught). The deck had run on 429 of its 437
+windows; levels, goals, faults and record had not run. The passed checks
+include setup (+71.7 ps at SS) and hold (+9.4 ps at FF) in both modes, LVS,
+routing, IR drop (1.36% VDD, 1.33% VSS), power, clocks and gatesim::
+
+   PASS  slack        36 of 36 items passed, 1400 s
+   PASS  lvs          7 of 7 items passed, 1608 s
+   PASS  routing      6 of 6 items passed, 3515 s
+   OPEN  mutants      1 of 2 items passed, 4356 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The deck was started again on L13 alone (``--only drc``). DRCNOTE
+``signoff.csv`` still holds L11's figures for the top.
+
+=======================================  ==========  ==============================================
+project check                            result      figure or note
+=======================================  ==========  ==============================================
+equivalence (placed tile)                pass
+check-floorplan-final, both levels       pass        channels 6.05 um
+check-floorplan-bad, -bad-top            pass        fail on their listed rules, as they must
+scan-shift-tile, scan-shift-top          pass        4 tile chains, 16 top chains of 9,297 to 9,991
+scan-shift-bad                           pass        all four cases fail on their chains
+flat-timing SS, FF                       pass        setup +63.9 / +277.8 ps, hold +26.5 / +0.5 ps
+flat-timing-bad                          pass        all six cases fail as they must
+clock-hierarchy SS, TT, FF               pass        534.8 ps insertion, skew 71.2 / 56.5 / 49.5 ps
+clock-hierarchy-bad                      pass
+stall-power                              pass        10.44%, both levels extracted
+stall-power-bad                          pass
+slvt-share, slvt-share-bad               pass        6.86% (tile 5.39%, top 13.41%)
+reset-xcheck, reset-xcheck-bad           pass
+stall-latency, stall-latency-bad         pass        3 cycles
+reset-sweep, reset-sweep-bad             pass        13 runs, 378 s
+handoff, handoff-bad                     pass        30 files
+=======================================  ==========  ==============================================
+
+Two steps needed a second run. ``scan-shift-bad`` first stopped on a time-out
+of its top case (901 s, while the machine ran at a load of about 36) and
+passed in 70 s when run again. The first stall-power run estimated the wires,
+because ``make handoff`` had rebuilt both layouts while the whole sign-off
+ran (the flow scripts had changed since the layouts were made). The rebuilt DEFs,
+the tile's views and its GDS were byte for byte (the GDS by a layout
+comparison) those that the sign-off had read, so the layout files' dates
+were set back and stall-power was run again on the sign-off's extraction. The hand-off step rebuilds whatever is out of date,
+which is what ``make signoff`` expects, but it must not run beside a
+sign-off of the same layouts.

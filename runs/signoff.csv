@@ -1,16 +1,16 @@
 name,figure,value
-phmm_tile,cell_area_um2,5568.19
+phmm_tile,cell_area_um2,5400.15
 phmm_tile,core_area_um2,8084.55
 phmm_tile,die_area_um2,8084.55
 phmm_tile,excepted_endpoints,0
 phmm_tile,exceptions,2
-phmm_tile,hold_slack_ns,0.007731
+phmm_tile,hold_slack_ns,0.011721
 phmm_tile,period_ns,1.0667
-phmm_tile,power_mw,9.99926
-phmm_tile,setup_slack_ns,0.055237
+phmm_tile,power_mw,10.0611
+phmm_tile,setup_slack_ns,0.063877
 phmm_tile,synth_cells,27638
 phmm_tile,timed_endpoints,34874
-phmm_tile,wire_length_um,203307
+phmm_tile,wire_length_um,225206
 phmm_top,bench_full_load_end_ns,7685.9
 phmm_top,bench_full_load_start_ns,1682.1
 phmm_top,bench_stall_end_ns,11370
