@@ -6,7 +6,8 @@ SHELL := /bin/bash
 
 BLOCK ?= phmm_tile
 BUILD = build
-SIGNOFF_TIMEOUT ?= 7200
+# The top's whole run of L13 took over two hours with the deck on six cores.
+SIGNOFF_TIMEOUT ?= 14400
 EARLY_TIMEOUT ?= 1800
 
 # synthesis
