@@ -433,9 +433,13 @@ the kit. The cases below were found, and each was worked at its cause.
        the middle of its registers at FF, with RVT pads. Hold buffers fell
        to 1,095 a tile and 4,025 at the top (21,545 in the block, from
        67,523), and hold at FF rose to +11.7 ps (tile) and +4.9 ps (top),
-       where the top's worst is now a scan input port.
-     - Whole sign-off of T5 and L12; make scan-shift, check-floorplan,
-       clock-hierarchy (``runs/hold_at_cause.rst``).
+       where the top's worst was then a scan input port. Flat timing
+       failed there at FF (-8.0 ps), so the routed ECO gives the scan
+       inputs 40 ps more hold (L13: +9.4 ps alone, flat +0.5 ps at a link
+       input).
+     - Sign-off of T5 and L13 (the top's whole run stopped at its time-out
+       in the deck); make scan-shift, check-floorplan, clock-hierarchy,
+       flat-timing (``runs/hold_at_cause.rst``, ``runs/closure.rst``).
    * - W4
      - Five mutants of the top survive (9, 12, 14, 18, 21), one short of
        the bar, and the sign-off cannot look for differences that no output
