@@ -155,7 +155,14 @@ routing, IR drop (1.36% VDD, 1.33% VSS), power, clocks and gatesim::
    OPEN  mutants      1 of 2 items passed, 4356 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-The deck was started again on L13 alone (``--only drc``). DRCNOTE
+The deck was then run on L13 alone (``--only drc``, 13 cores) and passed::
+
+   PASS  drc          3 of 3 items passed, 2974 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x64
+           note: the deck ran on 437 of the die's 2184 windows; --seed draws others
+
+Every check of the top has thus passed on L13 but the mutant bar, in two
+runs, and levels, goals, faults and record have not been run on it.
 ``signoff.csv`` still holds L11's figures for the top.
 
 =======================================  ==========  ==============================================
