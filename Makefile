@@ -8,6 +8,10 @@ BLOCK ?= phmm_tile
 BUILD = build
 # The top's whole run of L13 took over two hours with the deck on six cores.
 SIGNOFF_TIMEOUT ?= 14400
+# Cores of each whole sign-off run, and its further options: a release run
+# passes --record, so that runs/signoff.csv holds the figures of its layouts.
+SIGNOFF_JOBS ?= 14
+SIGNOFF_FLAGS ?=
 EARLY_TIMEOUT ?= 1800
 
 # synthesis
@@ -105,11 +109,11 @@ signoff:
 .PHONY: signoff-tile signoff-top check-floorplan-final scan-shift-tile scan-shift-top reset-xcheck stall-latency
 signoff-tile:
 	$(MAKE) BLOCK=phmm_tile final views gds
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_tile.toml
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
 	$(MAKE) BLOCK=phmm_top final gds
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_top.toml
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/phmm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 check-floorplan-final:
 	$(MAKE) BLOCK=phmm_tile check-floorplan CHECK_STAGE=final
