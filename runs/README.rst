@@ -7,7 +7,9 @@ estimated parasitics and ideal clocks, so hold is only indicative. The first
 pass of both levels to GDS and sign-off is in ``tile_first_pass.rst`` and
 ``top_first_pass.rst``; its rows below are summaries (routed figures are the
 layout's own extraction unless marked sign-off). ``handoff.rst`` records the
-first hand-off of both levels' views, made from T4 and L11.
+first hand-off of both levels' views, made from T4 and L11, and
+``release_1_0.rst`` the release run R1.0: ``make signoff`` as one command on
+a clean checkout of commit a410392, and the release run of each level.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
@@ -37,6 +39,8 @@ L11     top         sign-off            +44.8        0          +3.8      yes   
 T5      tile        sign-off            +63.9        0          +11.7     0         0         SIGNOFF PASS
 L12     top         GDS                 +71.7        0          +4.9      yes       0         flat hold -8.0 ps at FF
 L13     top         sign-off            +71.7        0          +9.4      yes       0         deck cut by time-out
+R1.0    tile        release             +63.9        0          +11.7     0         0         SIGNOFF PASS (T5)
+R1.0    top         release             +71.7        0          +9.4      yes       0         sign-off OPEN: mutants (L13)
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -57,8 +61,8 @@ Sign-off figures
 ----------------
 
 ``signoff.csv`` is generated: the sign-off command writes each level's main
-figures into it on a run with ``--record`` (T5 for the tile, L11 for the
-top), and its record check compares every later run with them.
+figures into it on a run with ``--record`` (R1.0 for both levels, that is
+T5 and L13), and its record check compares every later run with them.
 
 S1, first synthesis
 -------------------

@@ -196,3 +196,7 @@ comparison) those that the sign-off had read, so the layout files' dates
 were set back and stall-power was run again on the sign-off's extraction. The hand-off step rebuilds whatever is out of date,
 which is what ``make signoff`` expects, but it must not run beside a
 sign-off of the same layouts.
+
+Release 1.0 (``release_1_0.rst``) then ran the top's whole sign-off of L13 to
+its end from a clean checkout: ``SIGNOFF OPEN`` on the mutant row alone, with
+levels and goals passed, and its figures replaced L11's in ``signoff.csv``.

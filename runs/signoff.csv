@@ -16,16 +16,16 @@ phmm_top,bench_full_load_start_ns,1682.1
 phmm_top,bench_stall_end_ns,11370
 phmm_top,bench_stall_start_ns,9558.8
 phmm_top,bench_window_cycles,256
-phmm_top,cell_area_um2,14424.9
+phmm_top,cell_area_um2,13345.4
 phmm_top,core_area_um2,73577.7
 phmm_top,die_area_um2,216331
-phmm_top,excepted_endpoints,3700
-phmm_top,exceptions,16
-phmm_top,hold_slack_ns,0.003842
-phmm_top,max_delays_ns,16.0667
+phmm_top,excepted_endpoints,2770
+phmm_top,exceptions,14
+phmm_top,hold_slack_ns,0.009362
+phmm_top,max_delays_ns,6.0667
 phmm_top,period_ns,1.0667
-phmm_top,power_mw,225.596
-phmm_top,setup_slack_ns,0.044756
-phmm_top,synth_cells,40597
-phmm_top,timed_endpoints,62196
-phmm_top,wire_length_um,1.88239e+06
+phmm_top,power_mw,226.153
+phmm_top,setup_slack_ns,0.07172
+phmm_top,synth_cells,40648
+phmm_top,timed_endpoints,62206
+phmm_top,wire_length_um,1.80573e+06
