@@ -20,7 +20,8 @@ module phmm_column_feeder
   input  logic [6:0]    index_odd,
   input  logic [7:0]    bases_odd,
 
-  input  logic [767:0]  costs,
+  input  logic [639:0]  costs,
+  input  logic [31:0]   merge_costs,
   output logic [50:0]   column_even,
   output logic [50:0]   column_odd
 );
@@ -99,9 +100,12 @@ module phmm_column_feeder
   end
 
   // cost lookup
-  assign column_even = {costs[48 * context_held[0] +: 48], context_held[0][3:2] == context_held[0][1:0],
-                        context_held[0][1:0]};
-  assign column_odd = {costs[48 * context_held[1] +: 48], context_held[1][3:2] == context_held[1][1:0],
-                       context_held[1][1:0]};
+  // TG is looked up by the last base alone. Outside a homopolymer context the
+  // field then holds another context's TG, which the band cell never adds,
+  // because its merge term needs the homopolymer flag.
+  assign column_even = {merge_costs[8 * context_held[0][1:0] +: 8], costs[40 * context_held[0] +: 40],
+                        context_held[0][3:2] == context_held[0][1:0], context_held[0][1:0]};
+  assign column_odd = {merge_costs[8 * context_held[1][1:0] +: 8], costs[40 * context_held[1] +: 40],
+                       context_held[1][3:2] == context_held[1][1:0], context_held[1][1:0]};
 
 endmodule

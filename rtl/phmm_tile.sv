@@ -149,14 +149,16 @@ module phmm_tile
   end
 
   // transition table and column feeder
-  logic [767:0] costs;
+  logic [639:0] costs;
+  logic [31:0]  merge_costs;
   logic [50:0]  feed_even;
   logic [50:0]  feed_odd;
 
   phmm_transition_table u_table (
     .clk_beat(clk_table),
     .write_costs(data_pin[F_TABLE_COSTS +: 4 * CONTEXT_COSTS_W]),
-    .costs(costs)
+    .costs(costs),
+    .merge_costs(merge_costs)
   );
 
   phmm_column_feeder u_feeder (
@@ -172,6 +174,7 @@ module phmm_tile
     .index_odd(data_pin[F_COL_ODD_INDEX +: 7]),
     .bases_odd(data_pin[F_COL_ODD_BASES +: 8]),
     .costs(costs),
+    .merge_costs(merge_costs),
     .column_even(feed_even),
     .column_odd(feed_odd)
   );
