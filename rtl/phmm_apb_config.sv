@@ -10,6 +10,7 @@
 module phmm_apb_config (
   input  logic         apb_clk,
   input  logic         apb_rst,
+  input  logic         scan_en,
   input  logic         psel,
   input  logic         penable,
   input  logic         pwrite,
@@ -206,6 +207,7 @@ module phmm_apb_config (
   phmm_apb_registers u_registers (
     .apb_clk     (apb_clk),
     .apb_rst     (apb_rst),
+    .scan_en     (scan_en),
     .psel        (psel),
     .penable     (penable),
     .pwrite      (pwrite),

@@ -5,6 +5,7 @@
 module phmm_apb_registers (
   input  logic         apb_clk,
   input  logic         apb_rst,
+  input  logic         scan_en,
 
   input  logic         psel,
   input  logic         penable,
@@ -168,11 +169,22 @@ module phmm_apb_registers (
   end
 
   // write set
-  always_ff @(posedge apb_clk) begin
+  // Both table sets change only on reset and on their writes, so each has a
+  // gated clock.
+  logic clk_write_set;
+
+  phmm_clock_gate u_gate_write_set (
+    .clk(apb_clk),
+    .enable(apb_rst | write_access),
+    .test_enable(scan_en),
+    .gated_clk(clk_write_set)
+  );
+
+  always_ff @(posedge clk_write_set) begin
     if (apb_rst) begin
       write_pulse_q <= PULSE_RESET;
       write_trans_q <= TRANS_RESET;
-    end else if (write_access) begin
+    end else begin
       if (word == WIDTH) begin
         write_pulse_q[29:0] <= pwdata[29:0];
       end
@@ -201,14 +213,32 @@ module phmm_apb_registers (
 
   // Committed set and request toggle. An APB reset keeps a request raised,
   // so that the core applies the reset values as it would a commit.
-  always_ff @(posedge apb_clk) begin
+  logic clk_commit_set;
+  logic commit_fire;
+
+  assign commit_fire = access & commit_accept_q;
+
+  phmm_clock_gate u_gate_commit_set (
+    .clk(apb_clk),
+    .enable(apb_rst | commit_fire),
+    .test_enable(scan_en),
+    .gated_clk(clk_commit_set)
+  );
+
+  always_ff @(posedge clk_commit_set) begin
     if (apb_rst) begin
       commit_pulse_q <= PULSE_RESET;
       commit_trans_q <= TRANS_RESET;
-      request_q <= ~acknowledge;
-    end else if (access & commit_accept_q) begin
+    end else begin
       commit_pulse_q <= write_pulse_q;
       commit_trans_q <= write_trans_q;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      request_q <= ~acknowledge;
+    end else if (commit_fire) begin
       request_q <= ~request_q;
     end
   end

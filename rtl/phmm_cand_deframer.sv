@@ -5,6 +5,7 @@
 module phmm_cand_deframer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -90,20 +91,45 @@ module phmm_cand_deframer (
   // Template and descriptor words, first beat lowest. Template bits 191:178
   // carry nothing and are not kept.
   // A word is written in every cycle that its beat is due, so that in_valid
-  // only moves the beat counter. The last write is the beat itself.
-  always_ff @(posedge clk) begin
-    if (~set_valid_q) begin
-      case (beat_q)
-        3'd1: template_q[63:0] <= in_data;
-        3'd2: template_q[127:64] <= in_data;
-        3'd3: template_q[177:128] <= in_data[49:0];
-        3'd4: desc_q[63:0] <= in_data;
-        3'd5: desc_q[127:64] <= in_data;
-        3'd6: desc_q[191:128] <= in_data;
-        3'd7: desc_q[255:192] <= in_data;
-        default: ;
-      endcase
-    end
+  // only moves the beat counter. The last write is the beat itself. Each
+  // word's clock runs only while its beat is due.
+  logic [7:1] clk_word;
+
+  for (genvar word = 1; word < 8; word++) begin : g_word
+    phmm_clock_gate u_gate_word (
+      .clk(clk),
+      .enable(~set_valid_q && beat_q == 3'(word)),
+      .test_enable(scan_en),
+      .gated_clk(clk_word[word])
+    );
+  end
+
+  always_ff @(posedge clk_word[1]) begin
+    template_q[63:0] <= in_data;
+  end
+
+  always_ff @(posedge clk_word[2]) begin
+    template_q[127:64] <= in_data;
+  end
+
+  always_ff @(posedge clk_word[3]) begin
+    template_q[177:128] <= in_data[49:0];
+  end
+
+  always_ff @(posedge clk_word[4]) begin
+    desc_q[63:0] <= in_data;
+  end
+
+  always_ff @(posedge clk_word[5]) begin
+    desc_q[127:64] <= in_data;
+  end
+
+  always_ff @(posedge clk_word[6]) begin
+    desc_q[191:128] <= in_data;
+  end
+
+  always_ff @(posedge clk_word[7]) begin
+    desc_q[255:192] <= in_data;
   end
 
   always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@
 module phmm_candidate_buffer (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               set_valid,
   output logic               set_ready,
@@ -64,18 +65,39 @@ module phmm_candidate_buffer (
   assign head_valid = unclaimed_q != 2'd0;
   assign head_index = head_index_q;
 
-  // sets
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (write_fire && write_index_q == e[0]) begin
-        entry_pair[e] <= set_pair;
-        entry_count[e] <= set_count;
-        entry_first[e] <= set_first;
-        entry_tag[e] <= set_tag;
-        entry_template[e] <= set_template;
-        entry_desc[e] <= set_desc;
-      end
+  // sets, each on a clock that runs only while it is written
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic clk_entry;
+
+    phmm_clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(write_fire && write_index_q == e[0]),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    logic [4:0]   pair_q;
+    logic [4:0]   count_q;
+    logic         first_q;
+    logic [7:0]   tag_q;
+    logic [177:0] template_q;
+    logic [255:0] desc_q;
+
+    always_ff @(posedge clk_entry) begin
+      pair_q <= set_pair;
+      count_q <= set_count;
+      first_q <= set_first;
+      tag_q <= set_tag;
+      template_q <= set_template;
+      desc_q <= set_desc;
     end
+
+    assign entry_pair[e] = pair_q;
+    assign entry_count[e] = count_q;
+    assign entry_first[e] = first_q;
+    assign entry_tag[e] = tag_q;
+    assign entry_template[e] = template_q;
+    assign entry_desc[e] = desc_q;
   end
 
 endmodule

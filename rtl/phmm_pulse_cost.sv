@@ -6,6 +6,7 @@
 module phmm_pulse_cost (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         load,
   input  logic [589:0] cfg_pulse,
@@ -39,14 +40,23 @@ module phmm_pulse_cost (
   localparam logic [7:0] STICK_COST_RESET = INSERT_RESET + STICK_RESET;
 
   // working copy
+  // The tables change only on reset and load, so their clock is gated.
+  logic         clk_tables;
   logic [69:0]  thresholds_q;
   logic [511:0] costs_table_q;
 
-  always_ff @(posedge clk) begin
+  phmm_clock_gate u_gate_tables (
+    .clk(clk),
+    .enable(rst | load),
+    .test_enable(scan_en),
+    .gated_clk(clk_tables)
+  );
+
+  always_ff @(posedge clk_tables) begin
     if (rst) begin
       thresholds_q <= THRESHOLDS_RESET;
       costs_table_q <= COSTS_RESET;
-    end else if (load) begin
+    end else begin
       thresholds_q <= cfg_pulse[69:0];
       costs_table_q <= cfg_pulse[589:78];
     end
@@ -63,10 +73,10 @@ module phmm_pulse_cost (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_tables) begin
     if (rst) begin
       stick_table_q <= {16{STICK_COST_RESET}};
-    end else if (load) begin
+    end else begin
       for (int k = 0; k < 16; k++) begin
         stick_table_q[8*k +: 8] <= stick_sum[k][8] ? 8'd255 : stick_sum[k][7:0];
       end

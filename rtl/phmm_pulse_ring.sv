@@ -8,6 +8,7 @@
 module phmm_pulse_ring (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   output logic        beat_ready,
@@ -70,12 +71,26 @@ module phmm_pulse_ring (
     end
   end
 
-  // well and tag of every window
-  always_ff @(posedge clk) begin
-    if (header_fire) begin
-      well_q[write_window_q] <= beat_well;
-      tag_q[write_window_q] <= beat_tag;
+  // well and tag of every window, on a clock that runs only for its header
+  for (genvar window = 0; window < 32; window++) begin : g_window
+    logic       clk_window;
+    logic [5:0] window_well_q;
+    logic [7:0] window_tag_q;
+
+    phmm_clock_gate u_gate_window (
+      .clk(clk),
+      .enable(header_fire && write_window_q == 5'(window)),
+      .test_enable(scan_en),
+      .gated_clk(clk_window)
+    );
+
+    always_ff @(posedge clk_window) begin
+      window_well_q <= beat_well;
+      window_tag_q <= beat_tag;
     end
+
+    assign well_q[window] = window_well_q;
+    assign tag_q[window] = window_tag_q;
   end
 
   assign look_well_first = well_q[look_window];

@@ -10,6 +10,7 @@ module phmm_record_build
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic [3:0]         ctl_op,
   input  logic               ctl_well,
@@ -109,8 +110,18 @@ module phmm_record_build
   // The slice is taken a cycle ahead of the record, because the select and
   // the committed set's long route did not fit in one cycle together. The
   // core reads the set only under apply_request, which is high from before
-  // the first table beat, so the slice is the same one cycle earlier.
-  always_ff @(posedge clk) begin
+  // the first table beat, so the slice is the same one cycle earlier. Only a
+  // table write reads the slice, so its clock runs only then.
+  logic clk_table;
+
+  phmm_clock_gate u_gate_table (
+    .clk(clk),
+    .enable(ctl_op == OP_TABLE),
+    .test_enable(scan_en),
+    .gated_clk(clk_table)
+  );
+
+  always_ff @(posedge clk_table) begin
     table_costs_q <= cfg_trans[192 * ctl_table_beat +: 192];
   end
 

@@ -10,6 +10,7 @@ module phmm_scheduler
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // candidate buffer
   input  logic               cand_head_valid,
@@ -245,7 +246,7 @@ module phmm_scheduler
   logic [1:0][23:0] slot_group_q;
   logic [1:0][2:0]  slot_offset_q;
   logic [1:0][7:0]  slot_bases_q;
-  logic [7:0]       next_bases_q;
+  logic [7:2]       next_bases_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -262,7 +263,7 @@ module phmm_scheduler
       slot_offset_q[p] <= slot_column_q[p][2:0];
       slot_bases_q[p] <= slot_group_q[p][2 * slot_offset_q[p] +: 8];
     end
-    next_bases_q <= {cand_template[next_entry_q][5:0], 2'b00};
+    next_bases_q <= cand_template[next_entry_q][5:0];
   end
 
   // control flops of the next record
@@ -323,7 +324,7 @@ module phmm_scheduler
     for (int p = 0; p < 2; p++) begin
       if (start && next_parity_q == p[0]) begin
         ctl_column_index[p] <= 7'd1;
-        ctl_column_bases[p] <= next_bases_q;
+        ctl_column_bases[p] <= {next_bases_q, 2'b00};
       end else begin
         ctl_column_index[p] <= slot_step_q[p][7:1] + 7'd1;
         ctl_column_bases[p] <= slot_bases_q[p];
@@ -756,6 +757,7 @@ module phmm_scheduler
   phmm_record_build u_record_build (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .ctl_op            (ctl_op),
     .ctl_well          (ctl_well),
     .ctl_kind          (ctl_kind),

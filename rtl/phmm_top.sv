@@ -128,6 +128,7 @@ module phmm_top
   phmm_cand_deframer u_cand_deframer (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .in_valid     (cand_link_valid),
     .in_ready     (cand_link_ready),
     .in_data      (cand_link_data),
@@ -161,6 +162,7 @@ module phmm_top
   phmm_pulse_ring u_pulse_ring (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_header      (beat_header),
@@ -199,6 +201,7 @@ module phmm_top
   phmm_candidate_buffer u_cand_buffer (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .set_valid      (set_valid),
     .set_ready      (set_ready),
     .set_pair       (set_pair),
@@ -229,6 +232,7 @@ module phmm_top
   phmm_apb_config u_apb (
     .apb_clk       (apb_clk),
     .apb_rst       (apb_rst),
+    .scan_en       (scan_en),
     .psel          (apb_psel),
     .penable       (apb_penable),
     .pwrite        (apb_pwrite),
@@ -257,6 +261,7 @@ module phmm_top
   phmm_pulse_cost u_pulse_cost (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .load      (cost_load),
     .cfg_pulse (cfg_pulse),
     .in_valid  (cost_in_valid),
@@ -367,6 +372,7 @@ module phmm_top
   phmm_scheduler u_scheduler (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .cand_head_valid    (cand_head_valid),
     .cand_head          (cand_head),
     .cand_take          (cand_take),
