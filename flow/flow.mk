@@ -41,7 +41,7 @@ define layout_stage
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	$(LAYOUT_ENV) $(LAYOUT_RUN) $(call stage_script,$(1)) > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(BLOCK) $(1): failed, log in $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
-	@grep -h "^pins:\|^spine \|^rows:\|^endpoints:\|^scan\|^clock gates:\|utilization\|^supply pins:\|^macros:\|^worst slack\|^tns\|^eco:\|^routing:" \
+	@grep -h "^pins:\|^spine \|^rows:\|^endpoints:\|^scan\|^clock gates:\|utilization\|^supply pins:\|^macros:\|^timing:\|^worst slack\|^tns\|^eco:\|^routing:" \
 	  $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 

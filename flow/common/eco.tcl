@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 extract_parasitics -for_timing -ext_model_file $rules
-report_stage_timing eco_before
+report_functional_timing eco_before
 # Setup is judged in functional mode, where the scan ports are held at 0;
 # shift runs at a tenth of the clock's rate. Hold is judged in both.
 foreach port $functional_holds {
@@ -76,6 +76,5 @@ global_connect
 check_supply_pins
 save_stage eco 1
 
-report_stage_timing eco
-report_functional_timing eco
 report_clock_tree_summary eco
+report_mode_timing eco [list extract_parasitics -for_timing -ext_model_file $rules]

@@ -17,7 +17,7 @@ foreach {layer adjustment} $route_adjustments {
 set reports $::env(BUILD_DIR)/reports
 global_route -congestion_report_file $reports/grt.congestion.rpt
 estimate_parasitics -global_routing
-report_stage_timing grt_routed
+report_functional_timing grt_routed
 
 # repairs
 global_route -start_incremental
@@ -41,6 +41,5 @@ save_stage grt 1
 
 # timing
 estimate_parasitics -global_routing
-report_stage_timing grt
-report_functional_timing grt
 report_clock_tree_summary grt
+report_mode_timing grt {estimate_parasitics -global_routing}

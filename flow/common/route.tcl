@@ -23,7 +23,7 @@ detailed_route -check_only -output_drc $reports/route_check.drc.rpt
 save_stage route 1
 
 # timing on the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_stage_timing route
-report_functional_timing route
+set extraction [list extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+eval $extraction
 report_clock_tree_summary route
+report_mode_timing route $extraction

@@ -20,6 +20,7 @@ proc report_stage_timing {stage {path_count 10}} {
   set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$path_count - 1}]]
 
   set channel [open $summary w]
+  puts $channel "timing: $stage"
   foreach file [list $reports/$stage.wns.rpt $reports/$stage.tns.rpt $reports/$stage.whs.rpt] {
     set in [open $file]
     puts -nonewline $channel [read $in]
@@ -67,4 +68,22 @@ proc report_functional_timing {stage} {
   foreach port $::functional_holds {
     unset_case_analysis [get_ports $port]
   }
+}
+
+# Timing of a finished stage in the two modes that the sign-off times. The
+# layout's own constraints leave the scan pins free, which joins paths that
+# neither mode has (scan_mode through the reset bypass into the limits
+# between the clocks), so their slack is not printed. Shift mode replaces the
+# session's constraints, so it comes last.
+proc report_mode_timing {stage parasitics} {
+  report_functional_timing $stage
+  set_mode shift
+  set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+  if {[info exists ::clock_tree_built]} {
+    read_constraints_built $shift_sdc
+  } else {
+    read_constraints $shift_sdc
+  }
+  eval $parasitics
+  report_stage_timing ${stage}_shift
 }

@@ -27,7 +27,7 @@ write_chain_record $build/scan_chains.tsv $reordered_rows "after the reorder by 
 
 read_constraints_built $::env(SDC_FILE)
 estimate_parasitics -placement
-report_stage_timing cts_tree
+report_functional_timing cts_tree
 
 # repairs
 repair_design
@@ -44,7 +44,5 @@ save_stage cts 1
 
 # timing
 estimate_parasitics -placement
-report_stage_timing cts
 report_clock_tree_summary cts
-set_case_analysis 0 [get_ports scan_en]
-report_stage_timing cts_func
+report_mode_timing cts {estimate_parasitics -placement}

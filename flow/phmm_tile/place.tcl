@@ -36,9 +36,5 @@ check_supply_pins
 save_stage place 1
 
 # timing
-# First as repair saw it (scan_en free), then in functional mode, which holds
-# scan_en at 0 as the functional constraints do without the layout's setting.
 estimate_parasitics -placement
-report_stage_timing place
-set_case_analysis 0 [get_ports scan_en]
-report_stage_timing place_func
+report_mode_timing place {estimate_parasitics -placement}

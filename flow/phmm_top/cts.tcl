@@ -27,13 +27,20 @@ source $block_dir/clock_trunk.tcl
 source $block_dir/clock_balance.tcl
 
 # trees below the taps, behind the gates and of apb_clk
+# The gates on apb_clk stay out of the balance against the tiles, which
+# concerns clk alone.
+set apb_net [[[$block findBTerm $apb_clock_port] getNet] getName]
 set gated_nets {}
+set core_gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    set gated_net [[[$inst findITerm GCLK] getNet] getName]
+    lappend gated_nets $gated_net
+    if {[[[$inst findITerm CLK] getNet] getName] ne $apb_net} {
+      lappend core_gated_nets $gated_net
+    }
   }
 }
-set apb_net [[[$block findBTerm $apb_clock_port] getNet] getName]
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets [list $apb_net]] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -64,7 +71,7 @@ foreach {scene corner} $repair_corners {
   dict set tile_latencies $scene [tile_tree_latency $view $point]
   puts [format "clock balance: the tile's %s register at %s is %.1f ps behind its clock pin" $point $corner [dict get $tile_latencies $scene]]
 }
-balance_clock_roots [concat $tap_nets $gated_nets] $tile_pins $tile_latencies $balance_tolerances \
+balance_clock_roots [concat $tap_nets $core_gated_nets] $tile_pins $tile_latencies $balance_tolerances \
   $balance_samples $pad_buffer $pad_delays $balance_rounds
 
 # memories onto the nearest leaf net of the register tree
@@ -156,7 +163,7 @@ foreach entry $memories {
 set_dont_touch $trunk_cells
 read_constraints_built $::env(SDC_FILE)
 estimate_parasitics -placement
-report_stage_timing cts_tree
+report_functional_timing cts_tree
 report_clock_tree_summary cts_tree
 
 # repairs
@@ -180,7 +187,5 @@ save_stage cts 1
 
 # timing
 estimate_parasitics -placement
-report_stage_timing cts
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-report_stage_timing cts_func
+report_clock_tree_summary cts
+report_mode_timing cts {estimate_parasitics -placement}

@@ -74,18 +74,5 @@ check_supply_pins
 save_stage place 1
 
 # timing
-# Functional mode first, with scan_en and scan_mode at 0 as the functional
-# constraints hold them without the layout's setting.
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
-report_stage_timing place_func
-
-# Then the shift mode, which replaces the functional one in this session.
-# The tester switches scan_en between shift and capture on the shift clock,
-# so scan_en is left free here and its paths are timed at that clock.
-set_mode shift
-read_constraints [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-report_stage_timing place_shift
+report_mode_timing place {estimate_parasitics -placement}
