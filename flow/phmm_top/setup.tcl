@@ -237,10 +237,12 @@ foreach vt {R L SL} {
 set eco_design_repair 0
 set eco_setup_margin 0
 set eco_hold_margin 2
-# Flat timing counts the scan inputs from the mean clock arrival of all
+# Flat timing counts the input ports from the mean clock arrival of all
 # registers, the tiles' included, which at FF lies up to 13 ps before that of
 # the top's own registers (L12: -8.0 ps flat against +4.9 ps alone, from
 # scan_in[5]). This session, with both corners loaded, reads the same path
-# another 19 ps better (+23.7 ps), so the scan inputs get 40 ps more here.
-set eco_port_hold_margins {scan_in[*] 40}
+# another 19 ps better (+23.7 ps), so every input of the core clock gets
+# 40 ps more here, which leaves about 10 ps of hold in flat timing at FF.
+# The APB inputs reach only the top's registers and need no more.
+set eco_port_hold_margins {{scan_in[*] pulse_valid pulse_data[*] cand_valid cand_data[*] score_ready} 40}
 set eco_setup_limit -50
