@@ -18,6 +18,13 @@ EQCHECK_THREADS ?= 4
 
 # command lines for the layout scripts and simulations
 LAYPNR_RUN = timeout $(LAYOUT_TIMEOUT) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_init -exit
+
+# hold repair that stops at its margin
+# laypnr's repair_timing -hold also pads ends that already meet -hold_margin,
+# as far as the room left after the misses goes. -hold_missed_only keeps it at
+# the margin, as OpenROAD's repair is. The layout scripts pass these options
+# only where a level's settings ask for a hold repair to the margin.
+LAYPNR_HOLD_TO_MARGIN = -hold_missed_only
 POPPY_SIM = timeout $(SIM_TIMEOUT) $(POPPY) sim
 
 # synthesis
@@ -73,7 +80,7 @@ $(EQCHECK_DIR)/eqcheck.pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job
 	touch $@
 
 # tool-neutral names that the rest of the project uses
-LAYOUT_RUN = $(LAYPNR_RUN)
+LAYOUT_RUN = HOLD_TO_MARGIN_OPTIONS='$(LAYPNR_HOLD_TO_MARGIN)' $(LAYPNR_RUN)
 SIMULATOR = $(POPPY)
 SIM_COMMAND = $(POPPY_SIM)
 TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
