@@ -58,7 +58,7 @@ if {$setup_slack < $eco_setup_limit} {
   foreach port $setup_repair_held {
     unset_case_analysis [get_ports $port]
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   if {[llength $port_margins]} {
     read_constraints_built $::env(SDC_FILE)
   }

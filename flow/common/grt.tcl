@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin $setup_margin
 foreach port $setup_repair_held {
   unset_case_analysis [get_ports $port]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_repaired.congestion.rpt
 check_placement

@@ -38,6 +38,18 @@ proc report_stage_timing {stage {path_count 10}} {
   close $in
 }
 
+# Hold repair to a margin
+# Where a level sets hold_to_margin, no end that already meets the margin is
+# padded. The router's options for that come with its command line, and a
+# missing one stops the run rather than padding again.
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::hold_to_margin] && $::hold_to_margin} {
+    set options $::env(HOLD_TO_MARGIN_OPTIONS)
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
+}
+
 # Insertion delay and skew of the built tree at each corner
 proc report_clock_tree_summary {stage} {
   set report $::env(BUILD_DIR)/reports/$stage.clock.rpt

@@ -32,7 +32,7 @@ report_functional_timing cts_tree
 # repairs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 report_utilization "after the clock tree"

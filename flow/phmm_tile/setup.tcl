@@ -91,6 +91,12 @@ set setup_repair_held {}
 set setup_margin 10
 set hold_margin 10
 
+# Hold repairs stop at the margin. Padding past it, the repair after global
+# routing of T5 put 94 buffers on functional paths that met the margin by 1.5
+# to 17 ps, where T4 had buffered one of them: the scan reorder had taken away
+# most misses and left the repair room to pad.
+set hold_to_margin 1
+
 proc read_views {} {
   read_platform_corners $::repair_corners $::macro_names
 }
