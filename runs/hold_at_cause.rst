@@ -170,7 +170,7 @@ Not run, and open
   follow from the port budgets (``-min 0`` from the mean clock arrival) and
   are not changed.
 - In T5 the hold buffers on the tile's own functional paths rose from 11 to
-  104. Their cause was not looked into.
+  104. Their cause and the fix are in *Tile hold repair to its margin*.
 - ``make flat-timing`` was not run on T5 and L12, so hold inside the tiles
   as the whole block sees it (4 to 6 ps worse than the tile alone on L11)
   is not known for this pair.
