@@ -62,14 +62,36 @@ cell area (um2)                         5,400.2                 5,356.7
 utilization with taps                   67.18%                  66.64%
 ======================================  ======================  ======================
 
+The sign-off command's slack, electrical, placement and clocks checks passed
+on the new layout (T5's figures are from its whole sign-off in release
+1.0)::
+
+    PASS  slack        30 of 30 items passed, 341 s
+    PASS  clocks       10 of 10 items passed, 728 s
+    figures: ... cell_area_um2=5356.7 period_ns=1.0667 setup_slack_ns=0.055818 hold_slack_ns=0.009943
+
+==========================  ===================  ===================
+sign-off figure             T5                   T5, hold to margin
+==========================  ===================  ===================
+setup, func, SS (ps)        +63.9                +55.8
+hold, FF (ps)               +11.7                +9.9
+cells                       31,143               30,763
+==========================  ===================  ===================
+
+The worst hold is a scan hop (``g_cell[3].u_cell.row_a[27]`` to
+``g_cell[5].u_cell.column_odd[19]``), the only end under 10 ps. The 100
+endpoints that T5 had padded hold +12.6 to +32.8 ps at FF without their
+buffers. The floorplan check of the routed layout and the scan shift
+simulation passed.
+
 Not run, and open
 -----------------
 
-- No sign-off, flat timing, clock hierarchy, scan shift, floorplan check,
-  equivalence or views ran on this layout, and the top was not laid out
-  again.
-- Routed hold is 0.7 ps thinner than T5's. The padding had also covered the
-  change from global-routed to routed wires, which was +0.2 ps here and
-  -2.9 ps in T4, while the ECO repairs hold only under 2 ps.
-- Routed setup lost 7.6 ps, most of it in detailed routing.
+- No whole sign-off, flat timing, clock hierarchy, equivalence or views ran
+  on this layout, and the top was not laid out again.
+- Sign-off hold is 1.8 ps thinner than T5's and 0.1 ps under the 10 ps that
+  the tile keeps for flat timing. The padding had also carried part of the
+  change from estimated to extracted wires, and the ECO repairs hold only
+  under 2 ps.
+- Setup lost 8.1 ps at sign-off, most of it in detailed routing.
 - How far the router's padding reaches was measured, not derived.
