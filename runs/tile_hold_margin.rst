@@ -68,7 +68,7 @@ on the new layout (T5's figures are from its whole sign-off in release
 
     PASS  slack        30 of 30 items passed, 341 s
     PASS  clocks       10 of 10 items passed, 728 s
-    figures: ... cell_area_um2=5356.7 period_ns=1.0667 setup_slack_ns=0.055818 hold_slack_ns=0.009943
+    figures: die_area_um2=8084.6 core_area_um2=8084.6 cell_area_um2=5356.7 period_ns=1.0667 setup_slack_ns=0.055818 hold_slack_ns=0.009943
 
 ==========================  ===================  ===================
 sign-off figure             T5                   T5, hold to margin
