@@ -89,21 +89,40 @@ check:
 # full rebuild and sign-off, tile first, then the project's own checks
 # Every step runs even when an earlier one fails, so that one run gives every
 # result; the target fails if any step did. The sign-off command ends with 0
-# on SIGNOFF OPEN, where every miss stands in signoff/pending.
-SIGNOFF_STEPS = signoff-tile signoff-top equivalence \
-  check-floorplan-final check-floorplan-bad check-floorplan-bad-top \
-  scan-shift-tile scan-shift-top scan-shift-bad \
-  flat-timing flat-timing-bad clock-hierarchy clock-hierarchy-bad \
-  stall-power stall-power-bad slvt-share slvt-share-bad \
-  reset-xcheck reset-xcheck-bad stall-latency stall-latency-bad \
-  reset-sweep reset-sweep-bad handoff handoff-bad
+# on SIGNOFF OPEN, where every miss stands in signoff/pending. Once both
+# sign-off runs have ended, the project's checks run in four lanes side by
+# side. The steps of one lane share build folders and run in turn, and each
+# lane's log is printed whole when all have ended.
+SIGNOFF_RUNS = signoff-tile signoff-top
+SIGNOFF_LANES = \
+  "equivalence check-floorplan-final check-floorplan-bad check-floorplan-bad-top \
+   scan-shift-tile scan-shift-top scan-shift-bad reset-xcheck reset-xcheck-bad \
+   stall-latency stall-latency-bad reset-sweep reset-sweep-bad handoff handoff-bad" \
+  "flat-timing flat-timing-bad clock-hierarchy-bad" \
+  "clock-hierarchy" \
+  "stall-power stall-power-bad slvt-share slvt-share-bad"
+SIGNOFF_LOGS = $(BUILD)/signoff_steps
 
 signoff:
-	rm -rf $(BUILD)/phmm_tile $(BUILD)/phmm_top
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== make signoff: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	rm -rf $(BUILD)/phmm_tile $(BUILD)/phmm_top $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; for step in $(SIGNOFF_RUNS); do \
+	  echo "== make signoff: $$step, $$(date -u +%FT%TZ)"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	lane=0; for steps in $(SIGNOFF_LANES); do \
+	  lane=$$((lane + 1)); \
+	  echo "== make signoff: lane $$lane started, $$(date -u +%FT%TZ): $$steps"; \
+	  ( for step in $$steps; do \
+	      echo "== make signoff: $$step, $$(date -u +%FT%TZ)"; \
+	      $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_LOGS)/failed.$$lane; \
+	    done; echo "== make signoff: lane $$lane ended, $$(date -u +%FT%TZ)" ) \
+	    > $(SIGNOFF_LOGS)/lane$$lane.log 2>&1 & \
+	done; \
+	wait; \
+	for log in $(SIGNOFF_LOGS)/lane*.log; do cat $$log; done; \
+	failed="$$failed $$(cat $(SIGNOFF_LOGS)/failed.* 2>/dev/null | tr '\n' ' ')"; \
+	if [ -n "$${failed// /}" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 .PHONY: signoff-tile signoff-top check-floorplan-final scan-shift-tile scan-shift-top reset-xcheck stall-latency
