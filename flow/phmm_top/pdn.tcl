@@ -136,6 +136,87 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: [llength $removed] M6 straps outside the spine taken out, with $removed_vias vias"
 
+# rails to M5 at every other strap pair
+# Each rail met every M5 strap of its net in a stack of three vias and an M3
+# patch, whose M4 pads close the M4 track at the rail under the strap. With a
+# strap pair every 5.4 um that took about 3% of the spine's M4 tracks, where
+# every east-west wire of the top runs, and the first global route of L13
+# ended over capacity above and below the entry SRAMs. Each rail now meets
+# its straps at every other pair, 10.8 um apart, which adds well under 1 mV
+# of rail drop at the spine's cell density. A rail segment that would meet no
+# even pair keeps all its stacks.
+set stacks [dict create]
+set columns [dict create VDD {} VSS {}]
+set rails [dict create]
+set patches [dict create]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {![$box isVia]} {
+        switch [[$box getTechLayer] getName] {
+          M2 {dict lappend rails [list $net_name $y] [list [$box xMin] [$box xMax]]}
+          M3 {dict lappend patches [list $net_name $y $x] $box}
+        }
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || ![regexp {^VIA(23|34|45)_} [$via getName]]} {
+        continue
+      }
+      dict lappend stacks [list $net_name $y $x] $box
+      dict lappend columns $net_name $x
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  dict set columns $net_name [lsort -integer -unique [dict get $columns $net_name]]
+  set index 0
+  foreach x [dict get $columns $net_name] {
+    set stack_column($net_name,$x) $index
+    incr index
+  }
+}
+set kept_stacks 0
+set removed_stacks 0
+dict for {key segments} $rails {
+  lassign $key net_name y
+  foreach segment $segments {
+    lassign $segment x1 x2
+    set even {}
+    set odd {}
+    foreach x [dict get $columns $net_name] {
+      if {$x < $x1 || $x > $x2 || ![dict exists $stacks [list $net_name $y $x]]} {
+        continue
+      }
+      if {$stack_column($net_name,$x) % 2 == 0} {
+        lappend even $x
+      } else {
+        lappend odd $x
+      }
+    }
+    if {![llength $even]} {
+      incr kept_stacks [llength $odd]
+      continue
+    }
+    incr kept_stacks [llength $even]
+    foreach x $odd {
+      set stack [list $net_name $y $x]
+      set boxes [dict get $stacks $stack]
+      if {[dict exists $patches $stack]} {
+        lappend boxes {*}[dict get $patches $stack]
+      }
+      foreach box $boxes {
+        odb::dbSBox_destroy $box
+      }
+      dict unset stacks $stack
+      incr removed_stacks
+    }
+  }
+}
+puts "grid: $removed_stacks rail to M5 stacks taken out, $kept_stacks kept"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(BUILD_DIR)/reports/grid_$net.rpt
 }
