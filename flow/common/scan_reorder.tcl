@@ -1,6 +1,7 @@
 # Scan chain order after the clock tree
 
-# The one scan input that a net reaches through buffers and inverters, as
+# The one scan input that a net reaches through buffers and inverters, clock
+# cells among them since repair also uses those on data, as
 # {flop INST}, {latch INST}, {block INST SEGMENT} or {port NAME}.
 proc scan_sink {net} {
   set sinks {}
@@ -26,7 +27,7 @@ proc scan_sink {net} {
           lappend sinks [list latch $inst]
         } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> segment]} {
           lappend sinks [list block $inst $segment]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && $pin eq "A"} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]] && $pin eq "A"} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} {
             lappend next $out
@@ -161,7 +162,7 @@ proc remove_idle_buffers {net} {
       return
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       return
     }
     set input [[$inst findITerm A] getNet]
