@@ -17,7 +17,11 @@ LAYOUT_THREADS ?= 8
 EQCHECK_THREADS ?= 4
 
 # command lines for the layout scripts and simulations
-LAYPNR_RUN = timeout $(LAYOUT_TIMEOUT) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_init -exit
+LAYPNR_RUN = LAYOUT_TOOL_SETTINGS=$(LAYPNR_SETTINGS_$(BLOCK)) \
+  timeout $(LAYOUT_TIMEOUT) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_init -exit
+
+# laypnr's own settings of a level, sourced by its placement
+LAYPNR_SETTINGS_phmm_top = tools/laypnr_top.tcl
 
 # hold repair that stops at its margin
 # laypnr's repair_timing -hold also pads ends that already meet -hold_margin,
@@ -81,6 +85,7 @@ $(EQCHECK_DIR)/eqcheck.pass: $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/eqcheck_job
 
 # tool-neutral names that the rest of the project uses
 LAYOUT_RUN = HOLD_TO_MARGIN_OPTIONS='$(LAYPNR_HOLD_TO_MARGIN)' $(LAYPNR_RUN)
+LAYOUT_TOOL_SETTINGS_FILE = $(LAYPNR_SETTINGS_$(BLOCK))
 SIMULATOR = $(POPPY)
 SIM_COMMAND = $(POPPY_SIM)
 TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
