@@ -60,7 +60,8 @@ $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) constraints/phmm_comm
     flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/pin_order.tcl $(TOP_INPUTS_$(BLOCK))
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb flow/$(BLOCK)/place.tcl flow/$(BLOCK)/scan.tcl
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb flow/$(BLOCK)/place.tcl flow/$(BLOCK)/scan.tcl \
+    $(LAYOUT_TOOL_SETTINGS_FILE)
 	$(call layout_stage,place)
 
 # stages after placement: each restarts from the database of the one before

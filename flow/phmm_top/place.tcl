@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_platform $corner $macro_names [list $tile_lef] [list $tile_lib]
 load_stage floorplan
+
+# The router's own settings for this level come from tools/ and stay in the
+# database for the later stages.
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
+
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
