@@ -27,27 +27,34 @@ T3      tile        sign-off            +62.6        0          +6.6      0     
 T4      tile        sign-off            +55.2        0          +7.7      0         0         SIGNOFF PASS
 L1      top         clock tree          -152.3       -2,419     +4.6      n/a       n/a       836.4 x 228.7 um
 L2      top         global route        failed       n/a        n/a       711%      n/a       836.4 x 228.7 um
-L3      top         global route        -249.5       -59,049    +4.3      yes       n/a       836.4 x 258.7 um
+L3      top         global route        -249.5       -59,049    +4.3      33,112    n/a       836.4 x 258.7 um
 L4      top         global route        -141.0       -382       +11.3     yes       n/a       836.4 x 258.7 um
 L5      top         detailed route      -21.6        -40        -4.3      yes       12,216    836.4 x 258.7 um
 L6      top         detailed route      -63.6        -992       +5.5      yes       815       836.4 x 258.7 um
 L7      top         detailed route      +35.2        0          +5.3      yes       266       836.4 x 258.7 um
 L8      top         detailed route      +12.6        0          +4.9      yes       270       836.4 x 258.7 um
 L9      top         GDS                 -240.8       -11,858    +8.8      yes       56        836.4 x 258.7 um
-L10     top         GDS                 +54.1        0          +6.7      yes       56        836.4 x 258.7 um
+L10     top         GDS                 +54.1        0          +6.7      1,231     56        836.4 x 258.7 um
 L11     top         sign-off            +44.8        0          +3.8      yes       0         sign-off OPEN: mutants, drc
 T5      tile        sign-off            +63.9        0          +11.7     0         0         SIGNOFF PASS
 L12     top         GDS                 +71.7        0          +4.9      yes       0         flat hold -8.0 ps at FF
-L13     top         sign-off            +71.7        0          +9.4      yes       0         deck cut by time-out
+L13     top         sign-off            +71.7        0          +9.4      931       0         deck cut by time-out
 R1.0    tile        release             +63.9        0          +11.7     0         0         SIGNOFF PASS (T5)
-R1.0    top         release             +71.7        0          +9.4      yes       0         sign-off OPEN: mutants (L13)
+R1.0    top         release             +71.7        0          +9.4      931       0         sign-off OPEN: mutants (L13)
+G1      top         fillers             +22.7        0          +9.0      535       0         836.4 x 258.7 um
+G2      top         fillers             +71.8        0          +9.6      61        0         836.4 x 258.7 um
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
 reads. L11's whole sign-off stays open only on the items in
 ``signoff/pending`` (the top's mutant bar and the kit's deck inside the
-pulse SRAMs' abstract). An overflow of "yes" means that global routing ended
-with congestion markers that the detailed router then resolved.
+pulse SRAMs' abstract). The overflow column counts the gcell edges over
+the capacity that the global router holds back, at the end of the global
+route stage. "yes" stands where that stage's log is lost, and every such run
+ended global routing with edges over that capacity, which the detailed
+router then resolved. ``top_congestion.rst`` has the counts of each global
+route, where they sit and the layouts G1 and G2, which take out two of
+their causes (G2 is the one to carry on).
 
 RTL freeze
 ----------
