@@ -118,6 +118,9 @@ foreach vt {R L SL} {
 }
 
 # routed ECO margins (ps): the ECO runs when the extracted wires miss these
+# With the repairs stopping at their margin, hold at FF fell from 10 ps on
+# the global routes to 5.6 ps on the extracted wires. The ECO keeps the
+# tile's 10 ps for flat timing on the routed wires too.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 10
 set eco_setup_limit -50
