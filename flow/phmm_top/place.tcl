@@ -46,8 +46,10 @@ foreach region [$block getRegions] {
 # port buffers
 # Five inputs (four APB address bits and score_ready) met logic straight
 # from the pin on the first routed top, as repair buffers only the ports it
-# has to. Every switching input gets a cell of its own at the pin.
-buffer_ports -inputs -buffer_cell $port_buffer
+# has to. Without the crosstalk buffering three outputs (cand_ready,
+# pulse_ready, score_valid) came straight from a gate as well. Every
+# switching port gets a cell of its own at the pin.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # placement
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
