@@ -43,6 +43,7 @@ R1.0    tile        release             +63.9        0          +11.7     0     
 R1.0    top         release             +71.7        0          +9.4      931       0         sign-off OPEN: mutants (L13)
 G1      top         fillers             +22.7        0          +9.0      535       0         836.4 x 258.7 um
 G2      top         fillers             +71.8        0          +9.6      61        0         836.4 x 258.7 um
+G3      top         fillers             +41.5        0          +13.0     111       0         sign-off +35.7 / +12.9
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -53,8 +54,8 @@ the capacity that the global router holds back, at the end of the global
 route stage. "yes" stands where that stage's log is lost, and every such run
 ended global routing with edges over that capacity, which the detailed
 router then resolved. ``top_congestion.rst`` has the counts of each global
-route, where they sit and the layouts G1 and G2, which take out two of
-their causes (G2 is the one to carry on).
+route, where they sit and the layouts G1 to G3, which take out two of
+their causes (G3 is the one to carry on).
 
 RTL freeze
 ----------

@@ -5,8 +5,7 @@ Every layout of the top from L3 on ended its global route with gcell edges
 over the capacity that the router holds back for detailed routing, and the
 detailed router then closed them. This record counts them for each run whose
 logs survive, shows where they sit on L13 and what fills the tracks there,
-and gives the two layouts (G1, G2) that take out their causes in the top's
-flow.
+and gives the layouts G1 to G3 that take out their causes in the top's flow.
 
 A marker is one gcell edge whose wires exceed the held-back capacity, which
 is the real capacity less the share in ``route_adjustments`` (M2 35%, M3
@@ -34,6 +33,7 @@ L12     none survives (note 3)
 L13     L13's build and R1.0's            356 (360)             931 (935)             265 (267)
 G1      this record                       170 (173)             535 (538)             196 (196)
 G2      this record                       82 (83)               61 (61)               165 (166)
+G3      this record                       112 (114)             111 (111)             111 (112)
 ======  ================================  ====================  ====================  ====================
 
 1. The log was attributed to L3 by its date and its state: a die 258.66 um
@@ -50,7 +50,7 @@ G2      this record                       82 (83)               61 (61)         
    L13's by its inputs. That was not shown by a run.
 
 The router prints its figures by layer only on request. The global routes of
-L13, G1 and G2 were therefore run again from each stage's database with the
+L13 and G1 to G3 were therefore run again from each stage's database with the
 same settings and the table printed, and each gave the stage's congestion
 report byte for byte. Every marker is on a horizontal layer.
 
@@ -61,6 +61,7 @@ run                  first global route       detailed route stage
 L13                  144 / 176 / 40           132 / 88 / 47
 G1                   65 / 74 / 34             108 / 62 / 26
 G2                   46 / 24 / 13             78 / 33 / 55
+G3                   51 / 41 / 22             53 / 35 / 24
 ===================  =======================  =======================
 
 Where they sit on L13
@@ -114,6 +115,11 @@ was not run.
 The router's buffering against crosstalk is turned off at the top, in the
 router's own settings file of the top (tools/), from placement on.
 
+Without the crosstalk buffering three outputs (``cand_ready``,
+``pulse_ready``, ``score_valid``) came straight from a gate, and the
+sign-off's port buffer check failed on G2. The top's placement now buffers
+every switching output at its pin as it does the inputs (85 buffers).
+
 On the way, the scan reorder after the clock tree stopped G2 at a scan hop
 through a clock inverter that repair had used (CKINVDCx16). It now follows
 clock buffers and inverters as the floorplan check does. The tile rebuilt
@@ -122,37 +128,53 @@ with it gave the same final DEF and views as T5.
 Results
 -------
 
-G1 has the grid change alone and G2 all three changes. Both were built from
-L13's synthesis netlist and tile views at 4 threads, from the floorplan on.
-The comments of the settings file were reworded after G2's placement; the
+G1 has the grid change alone, G2 also the crosstalk setting and the scan
+reorder, and G3 also the output buffers. All were built from L13's synthesis
+netlist and tile views at 4 threads, G1 and G2 from the floorplan on and G3
+from placement. The comments of the settings file were reworded after G2's placement; the
 setting itself is the one that G2 ran. Slacks are the layout's own, in
 functional mode (stage reports ``*_func``), SS for setup and FF for hold.
 
-==========================================  ===============  ===============  ===============
-figure                                      L13              G1               G2
-==========================================  ===============  ===============  ===============
-edges over capacity, first global route     356              170              82
-edges over capacity, after repair           931              535              61
-edges over capacity, detailed route stage   265              196              165
-buffers from repair at global route         42,881           42,936           8
-components at global route                  118,391          not kept         72,697
-violations, first detailed route round      6,106            6,124            4,769
-violations after detailed route and ECO     0 and 0          0 and 0          0 and 0
-setup / hold after global route (ps)        +59.4 / +9.3     +39.8 / +8.6     +61.0 / +9.2
-setup / hold after detailed route (ps)      +62.9 / +9.2     +50.8 / +8.4     +70.9 / +3.1
-setup / hold after the ECO (ps)             +62.9 / +9.1     +22.7 / +9.0     +71.8 / +9.6
-==========================================  ===============  ===============  ===============
+==========================================  ============  ============  ============  ============
+figure                                      L13           G1            G2            G3
+==========================================  ============  ============  ============  ============
+edges over capacity, first global route     356           170           82            112
+edges over capacity, after repair           931           535           61            111
+edges over capacity, detailed route stage   265           196           165           111
+buffers from repair at global route         42,881        42,936        8             20
+components at global route                  118,391       not kept      72,697        72,130
+violations, first detailed route round      6,106         6,124         4,769         5,263
+violations after detailed route and ECO     0 and 0       0 and 0       0 and 0       0 and 0
+setup / hold after global route (ps)        +59.4 / +9.3  +39.8 / +8.6  +61.0 / +9.2  +33.2 / +12.8
+setup / hold after detailed route (ps)      +62.9 / +9.2  +50.8 / +8.4  +70.9 / +3.1  +40.8 / +3.0
+setup / hold after the ECO (ps)             +62.9 / +9.1  +22.7 / +9.0  +71.8 / +9.6  +41.5 / +13.0
+sign-off setup / hold (ps)                  +71.7 / +9.4  not run       +65.6 / +8.9  +35.7 / +12.9
+sign-off electrical limits                  pass          not run       port buffers  pass
+==========================================  ============  ============  ============  ============
 
-G1's placement differs from L13's because the grid did, and its ECO took
-setup from +51.5 to +22.7 ps on the ``score_ready`` input paths while it
-padded hold (166 buffers). G2, with the same grid, does not show it. On G2's final layout the floorplan check passed all 14 checks and the
-scan shift simulation of the top passed on all 16 chains.
+Each change of the flow before placement gives a new placement, so part of
+the differences in slack between these layouts comes from the placement and
+not from the change itself. G1's ECO took setup from +51.5 to +22.7 ps on the
+``score_ready`` input paths while it padded hold (166 buffers), and G3's
+first global route left more edges than G2's. The sign-off figures come from
+``signoff run --only slack,electrical`` on the final DEF (version 1.6d), which
+found on G2::
+
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: cand_ready, pulse_ready, score_valid
+
+On G3 both groups passed (13 and 36 items). G3 meets the clock by 36 ps less
+than L13 at sign-off, and how much of that is its placement was not
+measured.
+
+On the final layouts of G2 and G3 the floorplan check passed all 14 checks
+and the scan shift simulation of the top passed on all 16 chains.
 
 What holds the rest
 -------------------
 
-G2 still ends each global route with edges over the held-back capacity, in
-the same two bands above and below the entry SRAMs and over them. Those
+G2 and G3 still end each global route with edges over the held-back
+capacity (G3: 112, 111 and 111), in the same two bands above and below the
+entry SRAMs and over them. Those
 bands are as wide as the spine's layout makes them. Besides the wires, their
 capacity goes to the rails, the remaining rail stacks and the spine's M6
 straps, which also carry the SRAMs' current. The markers no
@@ -163,8 +185,9 @@ held back, and neither was tried.
 Not run
 -------
 
-- The whole sign-off of G1 and G2, and with it the IR drop of the new rail
-  taps and timing by the sign-off's extraction.
+- The whole sign-off of G1 to G3, and with it the IR drop of the new rail
+  taps, the deck and LVS. Only slack and the electrical limits were run, on
+  G2 and G3.
 - The grid analysis of the changed rails.
 - A rebuild of L4 to L9, L11 and L12 for their counts.
 - The figures by layer of L3 and L10, whose databases were not loaded again.
