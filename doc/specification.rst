@@ -500,10 +500,23 @@ tile pins, its clock gates (each gate has a copy in every column that holds
 its registers) and one buffer for the column's spine registers, under which
 a local tree is built. The local trees are then padded at their roots until
 their registers meet the tiles' registers, about 230 ps behind the tiles'
-pins. SRAM clock pins hang on the nearest leaf of the free-running register
-tree. Port budgets count from the mean clock arrival at the top's
+pins. Port budgets count from the mean clock arrival at the top's
 registers, so insertion does not consume them, but the port registers must sit
 near that mean.
+
+The SRAMs are clocked ahead of the registers that drive their inputs, because
+they need 50 ps of hold at every input and a data path from a register beside
+them takes only about 60 ps at FF (40 ps clock to output, 20 ps to the pin).
+Each SRAM's clock pin has its own buffer, hung on the nearest free-running
+register tree (never behind a clock gate, since the SRAMs are read every
+cycle) at the lowest net from which every input meets hold at FF with 20 ps
+in hand. The 8 ps hold uncertainty and the derates come on top of the 50 ps,
+so on the placement of L13 the pin must arrive some 25 to 40 ps before the
+registers at FF. The lead is bounded at SS, where the SRAMs become the
+earliest sinks of the clock and count toward the 100 ps of skew through the
+hierarchy, so the buffer goes no higher than the tree's root below the pads.
+The input setup and the read paths have hundreds of ps to spare at SS, and
+the read paths gain what the inputs lose.
 
 The tile's clock gates sit at its clock root, so a stall leaves only the root
 of each tile's tree and its pin register toggling. That is how power with the

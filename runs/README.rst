@@ -10,6 +10,8 @@ layout's own extraction unless marked sign-off). ``handoff.rst`` records the
 first hand-off of both levels' views, made from T4 and L11, and
 ``release_1_0.rst`` the release run R1.0: ``make signoff`` as one command on
 a clean checkout of commit a410392, and the release run of each level.
+``sram_clock.rst`` records C1, which clocks the SRAMs ahead of their input
+registers (routed ECO, no sign-off).
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
@@ -44,6 +46,7 @@ R1.0    top         release             +71.7        0          +9.4      931   
 G1      top         fillers             +22.7        0          +9.0      535       0         836.4 x 258.7 um
 G2      top         fillers             +71.8        0          +9.6      61        0         836.4 x 258.7 um
 G3      top         fillers             +41.5        0          +13.0     111       0         sign-off +35.7 / +12.9
+C1      top         routed ECO          +66.3        0          +9.3      yes       0         SRAM clocks ahead, 329 SRAM hold buffers
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9

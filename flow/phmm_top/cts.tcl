@@ -74,32 +74,41 @@ foreach {scene corner} $repair_corners {
 balance_clock_roots [concat $tap_nets $core_gated_nets] $tile_pins $tile_latencies $balance_tolerances \
   $balance_samples $pad_buffer $pad_delays $balance_rounds
 
-# memories onto the nearest leaf net of the register tree
-# A leaf net qualifies if buffers alone lead up to the memory's own clock net,
-# so that a memory on the free clock never lands behind a clock gate.
-proc tree_root_of {net} {
-  while {1} {
+# memories ahead of their registers
+# Each SRAM is clocked from the nearest free-running register tree, through a
+# buffer on the lowest net of that tree at which every SRAM input meets hold
+# at FF by memory_hold_margin without a hold buffer, and through further pad
+# buffers while that still holds. Clocked like the registers beside them, the
+# SRAMs' 50 ps hold time cost about 2,400 hold buffers. The climb stops at the
+# tree's root below the pads: one pad higher took an entry SRAM 34 ps earlier
+# at SS for 18 ps at FF, which would bring the skew through the hierarchy to
+# its limit of 100 ps.
+
+# nets from a leaf net's parent up to the root of its tree below the pads, or
+# none if the leaf is behind a clock gate
+proc tree_path {leaf} {
+  set path {}
+  set net $leaf
+  while {[$net getName] ni $::tap_nets} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $driver eq ""} {
-      return $net
+      return {}
     }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
-      return $net
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return {}
     }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
+    set net [[$inst findITerm A] getNet]
     if {$net eq "NULL" || $net eq ""} {
-      return ""
+      return {}
     }
+    lappend path $net
   }
+  return $path
 }
 
-set memory_buffers 0
-foreach entry $memories {
-  lassign $entry inst clock_net
-  set clock_name [$clock_net getName]
-  set pin [$inst findITerm $memory_clock_pin]
+proc nearest_register_leaf {inst} {
+  set block [ord::get_db_block]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 0
@@ -117,11 +126,7 @@ foreach entry $memories {
         incr registers
       }
     }
-    if {$registers == 0} {
-      continue
-    }
-    set root [tree_root_of $net]
-    if {$root eq "" || [$root getName] ne $clock_name} {
+    if {$registers == 0 || ![llength [tree_path $net]]} {
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
@@ -131,33 +136,132 @@ foreach entry $memories {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "clock tree: no register leaf net under $clock_name for [$inst getName]"
-  }
+  return $best
+}
 
-  # A copy of the leaf's buffer, on the leaf's own input net, drives the
-  # memory alone. Hung on the leaf net itself, the memories slowed its edge
-  # to 141 ps at TT and came 45 to 90 ps after the registers beside them.
-  set leaf_driver [[$best getFirstOutput] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
-  set name clock_memory_[incr memory_buffers]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-  set memory_net [odb::dbNet_create $block ${name}_net]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $memory_net
-  $pin connect $memory_net
+# A chain from a tree net to the memory's clock pin, beside the pin: pad
+# buffers for delay, then the memory's own driver. Hung on the tree net
+# itself, the memories slowed a leaf's edge to 141 ps at TT. With the chain
+# beside the net's driver instead, the wire to the memory came some 50 ps
+# later at FF.
+proc hang_memory {inst net count} {
+  set block [ord::get_db_block]
+  set pad [[ord::get_db] findMaster $::pad_buffer]
+  set driver [[ord::get_db] findMaster $::memory_clock_buffer]
+  set pin [$inst findITerm $::memory_clock_pin]
   set pin_box [$pin getBBox]
   set memory_box [$inst getBBox]
-  set halo [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  set halo [um_to_dbu [expr {$::macro_halo + 0.5}]]
   if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
-    set buffer_x [expr {[$memory_box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    set x [expr {[$memory_box xMin] - $halo}]
+    set side -1
   } else {
-    set buffer_x [expr {[$memory_box xMax] + $halo}]
+    set x [expr {[$memory_box xMax] + $halo}]
+    set side 1
   }
-  $buffer setLocation $buffer_x [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: [$inst getName] behind $name on [$parent getName] under $clock_name, leaf driver [expr {$best_distance / 1000.0}] um away"
+
+  # from the memory outward: its driver first, then the pads
+  set prefix clock_memory_[string map {. _} [$inst getName]]
+  set cells {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set master [expr {$index == $count ? $driver : $pad}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend cells $buffer
+    set net $output
+  }
+  $pin connect $net
+  foreach buffer [lreverse $cells] {
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$side < 0 ? $x - $width : $x}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set x [expr {$x + $side * $width}]
+  }
+  return $cells
+}
+
+proc unhang_memory {inst cells} {
+  [$inst findITerm $::memory_clock_pin] disconnect
+  foreach buffer $cells {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# worst slack in ps: hold at FF or setup at SS of the memory's inputs, or
+# setup at SS of its read paths
+proc memory_slack {inst check} {
+  set name [$inst getName]
+  set inputs {}
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "$name/$::memory_clock_pin"} {
+      lappend inputs $pin
+    }
+  }
+  switch $check {
+    hold {
+      set paths [find_timing_paths -to $inputs -path_delay min -scene fast -group_path_count 1]
+    }
+    setup {
+      set paths [find_timing_paths -to $inputs -path_delay max -scene slow -group_path_count 1]
+    }
+    read {
+      set paths [find_timing_paths -through [get_pins $name/rd_out*] -path_delay max -scene slow -group_path_count 1]
+    }
+  }
+  set worst Inf
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc memory_hold_met {inst} {
+  estimate_parasitics -placement
+  return [expr {[memory_slack $inst hold] >= $::memory_hold_margin}]
+}
+
+foreach entry $memories {
+  lassign $entry inst clock_net
+  set leaf [nearest_register_leaf $inst]
+  if {$leaf eq ""} {
+    error "clock tree: no free-running register tree under [$clock_net getName] for [$inst getName]"
+  }
+
+  # up the tree to the first net that meets hold
+  set count 1
+  foreach net [tree_path $leaf] {
+    set cells [hang_memory $inst $net $count]
+    if {[memory_hold_met $inst]} {
+      break
+    }
+    if {[$net getName] in $tap_nets} {
+      puts "clock tree: [$inst getName] misses its hold margin even from [$net getName], left to hold repair"
+      break
+    }
+    unhang_memory $inst $cells
+  }
+
+  # then as late as hold allows
+  while {[memory_hold_met $inst] && $count < $memory_chain_limit} {
+    unhang_memory $inst $cells
+    set cells [hang_memory $inst $net [incr count]]
+    if {![memory_hold_met $inst]} {
+      unhang_memory $inst $cells
+      set cells [hang_memory $inst $net [incr count -1]]
+      break
+    }
+  }
+
+  estimate_parasitics -placement
+  set clock_pin [$inst getName]/$memory_clock_pin
+  puts [format "clock tree: %s on %s, chain of %d, clock at SS %.1f ps, FF %.1f ps; hold %+.1f ps, setup %+.1f ps, read %+.1f ps" \
+          [$inst getName] [$net getName] $count [clock_arrival $clock_pin slow] [clock_arrival $clock_pin fast] \
+          [memory_slack $inst hold] [memory_slack $inst setup] [memory_slack $inst read]]
 }
 
 set_dont_touch $trunk_cells

@@ -164,7 +164,8 @@ proc read_views {} {
 # each column centre, and the tree builder works only below the taps. The
 # trees below are then padded at their roots until they meet the tiles'
 # registers at both corners. The SRAMs leave the clock while the trees are
-# built and join the nearest free-running leaf net after.
+# built, and then each is clocked from the root of the nearest free-running
+# tree, ahead of its registers.
 set clock_port clk
 set apb_clock_port apb_clk
 set trunk_y 86.94
@@ -198,6 +199,16 @@ set balance_tile_points {slow max fast middle}
 set balance_rounds 8
 set memory_masters {fakeram_256x64 fakeram7_64x256}
 set memory_clock_pin clk
+
+# SRAM clocks
+# Every SRAM input must meet hold at FF by this margin before repair, with no
+# hold buffer: the 8 ps that hold repair keeps and 12 ps for the routed wires,
+# which in L13 moved an SRAM's clock up to 9 ps later against its registers.
+set memory_hold_margin 20
+set memory_chain_limit 8
+# An SRAM's clock pin takes 25 fF, as much as forty register clock pins, so
+# it gets the tree's largest buffer. A pad buffer there took 48 ps at FF.
+set memory_clock_buffer BUFx16f_ASAP7_75t_L
 
 # ports that the functional constraints hold at 0
 set functional_holds {scan_en scan_mode}
