@@ -466,3 +466,70 @@ the kit. The cases below were found, and each was worked at its cause.
        stay, listed for a later area and power release, because removing
        them needs an RTL change.
      - Tile synthesis with and without that option (``runs/closure.rst``).
+
+Review of release 1.1
+---------------------
+
+Release 1.1 takes out storage that serves no function, gates the clocks of
+the top's quiet tables, moves hold to its cause and widens thin margins,
+with no change at the ports. Before any RTL or flow change, the list of
+changes was given to reviewers who had no part in it, together with the
+requirements and the specification. They worked the table copy and commit,
+APB read-back, both resets, scan, the tile views, the stall and the SRAM
+timing through it. The TG change was proved against release 1.0 (a
+k-induction check of the column records of all 16 contexts), and each gated
+register group was proved to load in exactly the cycles it loaded before,
+with a latch model of the gate. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covering test or run
+   * - X1
+     - Clocking an SRAM ahead of its input registers moves its clock pin
+       to the front of every sink that the skew through the hierarchy
+       counts. On L13, u_entry_ram_1 needs about 54 ps of lead at FF to
+       meet hold with no buffer, which the slower tree makes about 92 ps at
+       SS, and the skew becomes about 93 ps against 100 ps. A lead of 70 ps
+       at FF still meets input setup, read setup and read hold, but gives
+       about 121 ps of skew.
+     - medium
+     - The skew through the hierarchy bounds the lead: each SRAM's clock is
+       taken no higher than the root of its column's tree below the
+       balance pads. The pulse SRAMs meet hold at FF without buffers and
+       stay beside their registers. u_entry_ram_1 gets 28 ps of the 41 ps
+       it needs, and keeps some hold buffers.
+     - make clock-hierarchy at SS, TT and FF; SRAM arrivals and hold
+       without buffers in ``runs/sram_clock.rst``.
+   * - Y1
+     - The record build's table slice keeps the TG bytes of the three
+       contexts of each beat that are not homopolymers (24 flops), which
+       no output reads once the tile drops them, and the list of kept
+       registers left them out.
+     - low
+     - Kept for the same reason as the committed TG bytes: the table-write
+       record carries all six costs of every context, as specified. The
+       slice is now clocked only in table writes.
+     - Top testbench (table writes and commits); crossing check of the
+       whole sign-off.
+   * - Y2
+     - Registers that hold a constant in legal operation had no reason to
+       stay: descriptor bits 6 to 10 of descriptors 3 to 7 in the record
+       and the spine groups (125), the operation's bits 3:2 at the top
+       (14) and in each tile (2), the result stage's upper index bits
+       (24) and two bits of the scheduler's next column bases.
+     - low
+     - The two scheduler bits are no longer stored. The record and spine
+       bits are fields of the 320-bit record, which the requirements fix.
+       The tile's operation bits belong to its port, and storing only two
+       would alias the undefined codes 4 to 15 onto 0 to 3. The result
+       stage keeps each entry's whole candidate record so that the final
+       pick stays one AND-OR over eight records. Together they are 0.2% of
+       the block's registers.
+     - Top and tile testbenches; rtl and equiv checks of the whole
+       sign-off.
