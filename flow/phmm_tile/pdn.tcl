@@ -19,11 +19,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 lassign $m5_straps m5_width m5_spacing m5_pitch m5_offset
-# The M5 straps run to the die's edge. Ended at the last M6 strap, they left
-# the VSS rail of the top row with two via stacks, and 50 um of that rail
-# dropped 7.8 mV (1.12%) at its east end.
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
