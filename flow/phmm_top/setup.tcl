@@ -253,8 +253,8 @@ set eco_hold_margin 2
 # the top's own registers (L12: -8.0 ps flat against +4.9 ps alone, from
 # scan_in[5]). This session, with both corners loaded, reads the same path
 # another 19 ps better (+23.7 ps), so the scan inputs get 40 ps more here.
-# The link and score inputs get 20 ps: at 40 ps a trial ECO put 1,102 hold
-# buffers on them and left pulse_valid 1.1 ps short of setup, since its
-# input delay leaves it the least room of any port.
-set eco_port_hold_margins {scan_in[*] 40 {pulse_valid pulse_data[*] cand_valid cand_data[*] score_ready} 20}
+# The link and score inputs get none: trial ECOs with 40 and 20 ps more put
+# up to 1,102 hold buffers on them and left setup at -1.1 and +1.0 ps, since
+# their input delays leave them little room.
+set eco_port_hold_margins {scan_in[*] 40}
 set eco_setup_limit -50
