@@ -86,6 +86,37 @@ if {$placed != [llength $gates]} {
 }
 puts "clock gates: $placed in the top $clock_gate_rows rows at x = [expr {$clk_x / double($dbu)}] um"
 
+# top row
+# The VSS rail along the north edge meets the M5 straps at two via stacks
+# only, since the straps stop short of the pins there. The cells of the top
+# row drew their current along 50 um of that rail and dropped 7.8 mV (1.12%)
+# at its east end, so the row keeps its clock gates and takes no other cell.
+set top_row_box [[lindex [lindex $rows 0] 1] getBBox]
+set fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+    if {[$box yMin] == [$top_row_box yMin]} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set x [$top_row_box xMin]
+set blocked 0
+foreach span [lsort -integer -index 0 $fixed] {
+  lassign $span from to
+  if {$from > $x} {
+    odb::dbBlockage_create $block $x [$top_row_box yMin] $from [$top_row_box yMax]
+    incr blocked [expr {$from - $x}]
+  }
+  set x [expr {max($x, $to)}]
+}
+if {$x < [$top_row_box xMax]} {
+  odb::dbBlockage_create $block $x [$top_row_box yMin] [$top_row_box xMax] [$top_row_box yMax]
+  incr blocked [expr {[$top_row_box xMax] - $x}]
+}
+puts [format "rows: %.1f um of the top row kept free of placement, beside %d fixed cells" [expr {$blocked / double($dbu)}] [llength $fixed]]
+
 # grid
 source $block_dir/pdn.tcl
 
