@@ -5,6 +5,13 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] $
 read_views
 load_stage eco
 
+# Rows that placement had to leave free still take fillers, for their wells
+# and implants.
+if {[info exists fill_blocked_rows] && $fill_blocked_rows} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -45,6 +45,9 @@ set max_signal_layer M6
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
+
+# The top row, kept free of placement, is filled at the end.
+set fill_blocked_rows 1
 set tap_distance 25
 
 # clock gates
