@@ -156,8 +156,28 @@ for {set column 0} {$column < $tile_columns} {incr column} {
     $load connect $tap_net
   }
   if {[dict exists $column_gates $column]} {
-    foreach load [dict get $column_gates $column] {
-      $load connect $tap_net
+    set gates [dict get $column_gates $column]
+    set gate_net $tap_net
+    # A column with many gates has them behind a buffer of their own at
+    # their centre. The 32 window gates of the pulse ring on one tap slowed
+    # its edge to 0.38 ns at SS, over the 0.32 ns limit, at the tile pins too.
+    if {[llength $gates] > $tap_gate_limit} {
+      set sum_x 0
+      set sum_y 0
+      foreach load $gates {
+        lassign [[$load getInst] getLocation] gate_x gate_y
+        set sum_x [expr {$sum_x + $gate_x}]
+        set sum_y [expr {$sum_y + $gate_y}]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set centre_x [expr {$sum_x / double([llength $gates]) / $dbu}]
+      set centre_y [expr {$sum_y / double([llength $gates]) / $dbu}]
+      set gate_net [new_clock_net clock_gates_$column]
+      new_clock_buffer clock_gate_buffer_$column $gate_clock_buffer $centre_x $centre_y $tap_net $gate_net
+      puts "clock trunk: column $column drives its [llength $gates] clock gates through a buffer at ([format %.1f $centre_x], [format %.1f $centre_y]) um"
+    }
+    foreach load $gates {
+      $load connect $gate_net
     }
   }
   set net [new_clock_net clock_spine_$column]

@@ -174,6 +174,9 @@ set trunk_repeater BUFx16f_ASAP7_75t_L
 set trunk_branch_buffer BUFx24_ASAP7_75t_L
 set trunk_ndr_scale *2
 set spine_clock_buffer BUFx12f_ASAP7_75t_L
+# more clock gates than this on one tap go behind a buffer of their own
+set tap_gate_limit 16
+set gate_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_estimate_layer M5
