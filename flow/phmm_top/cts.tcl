@@ -225,36 +225,57 @@ proc memory_hold_met {inst} {
   return [expr {[memory_slack $inst hold] >= $::memory_hold_margin}]
 }
 
+# The SRAMs count among the sinks of the skew through the hierarchy, so
+# each clock pin must stay within memory_skew_window of the latest of the
+# top's registers at SS, and no later than it.
+estimate_parasitics -placement
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend register_pins [$inst getName]/CLK
+  }
+}
+set latest_register 0.0
+set step [expr {max(1, [llength $register_pins] / $memory_register_samples)}]
+for {set index 0} {$index < [llength $register_pins]} {incr index $step} {
+  set latest_register [expr {max($latest_register, [clock_arrival [lindex $register_pins $index] slow])}]
+}
+set earliest_memory [expr {$latest_register - $memory_skew_window}]
+puts [format "clock tree: the top's registers reach %.1f ps at SS, so an SRAM clock lies between %.1f and %.1f ps" \
+        $latest_register $earliest_memory $latest_register]
+
 foreach entry $memories {
   lassign $entry inst clock_net
   set leaf [nearest_register_leaf $inst]
   if {$leaf eq ""} {
     error "clock tree: no free-running register tree under [$clock_net getName] for [$inst getName]"
   }
+  set clock_pin [$inst getName]/$memory_clock_pin
 
-  # up the tree to the first net that meets hold
+  # up the tree to the first net that meets hold and lies in the window
+  # A net that comes earlier than the window ends the climb one net lower.
   set count 1
+  set chosen ""
   foreach net [tree_path $leaf] {
     set cells [hang_memory $inst $net $count]
-    if {[memory_hold_met $inst]} {
+    estimate_parasitics -placement
+    set arrival [clock_arrival $clock_pin slow]
+    if {$arrival < $earliest_memory && $chosen ne ""} {
+      unhang_memory $inst $cells
+      set net $chosen
+      set cells [hang_memory $inst $net $count]
+      puts "clock tree: [$inst getName] stops at [$net getName], since the next net up comes earlier than the window"
+      break
+    }
+    set chosen $net
+    if {$arrival <= $latest_register && [memory_hold_met $inst]} {
       break
     }
     if {[$net getName] in $tap_nets} {
-      puts "clock tree: [$inst getName] misses its hold margin even from [$net getName], left to hold repair"
+      puts "clock tree: [$inst getName] misses its hold margin or the window even from [$net getName], left to hold repair"
       break
     }
     unhang_memory $inst $cells
-  }
-
-  # then as late as hold allows
-  while {[memory_hold_met $inst] && $count < $memory_chain_limit} {
-    unhang_memory $inst $cells
-    set cells [hang_memory $inst $net [incr count]]
-    if {![memory_hold_met $inst]} {
-      unhang_memory $inst $cells
-      set cells [hang_memory $inst $net [incr count -1]]
-      break
-    }
   }
 
   estimate_parasitics -placement

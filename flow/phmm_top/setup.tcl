@@ -208,7 +208,11 @@ set memory_clock_pin clk
 # hold buffer: the 8 ps that hold repair keeps and 12 ps for the routed wires,
 # which in L13 moved an SRAM's clock up to 9 ps later against its registers.
 set memory_hold_margin 20
-set memory_chain_limit 8
+# The skew through the hierarchy may reach 100 ps. The SRAMs keep within
+# 80 ps of the latest register at SS, and 20 ps stay for the routed wires,
+# which in L15 put u_entry_ram_1 13 ps earlier than the clock tree stage.
+set memory_skew_window 80
+set memory_register_samples 400
 # An SRAM's clock pin takes 25 fF, as much as forty register clock pins, so
 # it gets the tree's largest buffer. A pad buffer there took 48 ps at FF.
 set memory_clock_buffer BUFx16f_ASAP7_75t_L
