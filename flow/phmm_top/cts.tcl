@@ -238,7 +238,13 @@ foreach inst [$block getInsts] {
 set latest_register 0.0
 set step [expr {max(1, [llength $register_pins] / $memory_register_samples)}]
 for {set index 0} {$index < [llength $register_pins]} {incr index $step} {
-  set latest_register [expr {max($latest_register, [clock_arrival [lindex $register_pins $index] slow])}]
+  # registers of apb_clk have no clk arrival and are passed by
+  if {![catch {clock_arrival [lindex $register_pins $index] slow} arrival]} {
+    set latest_register [expr {max($latest_register, $arrival)}]
+  }
+}
+if {$latest_register <= 0.0} {
+  error "clock tree: no clk arrival at any sampled register"
 }
 set earliest_memory [expr {$latest_register - $memory_skew_window}]
 puts [format "clock tree: the top's registers reach %.1f ps at SS, so an SRAM clock lies between %.1f and %.1f ps" \
