@@ -216,7 +216,11 @@ The column feeder builds the column records. For each right step it receives,
 in the preceding down step of well A, the column index and the template bases
 ``t[c-2]`` to ``t[c+1]`` for the even and the odd column register, applies the
 tile's own descriptor of that job's parity, looks up the six transition costs by
-context, and has both records ready for the shift.
+context, and has both records ready for the shift. The tile stores TG only for
+the four homopolymer contexts (AA, CC, GG and TT), since the merge term is
+impossible in every other column, and looks it up by the column's last base.
+A column of another context therefore carries some other context's TG, which
+no cell adds.
 
 Top
 ~~~
@@ -504,24 +508,29 @@ pins. Port budgets count from the mean clock arrival at the top's
 registers, so insertion does not consume them, but the port registers must sit
 near that mean.
 
-The SRAMs are clocked ahead of the registers that drive their inputs, because
-they need 50 ps of hold at every input and a data path from a register beside
-them takes only about 60 ps at FF (40 ps clock to output, 20 ps to the pin).
-Each SRAM's clock pin has its own buffer, hung on the nearest free-running
-register tree (never behind a clock gate, since the SRAMs are read every
-cycle) at the lowest net from which every input meets hold at FF with 20 ps
-in hand. The 8 ps hold uncertainty and the derates come on top of the 50 ps,
-so on the placement of L13 the pin must arrive some 25 to 40 ps before the
-registers at FF. The lead is bounded at SS, where the SRAMs become the
-earliest sinks of the clock and count toward the 100 ps of skew through the
-hierarchy, so the buffer goes no higher than the tree's root below the pads.
-The input setup and the read paths have hundreds of ps to spare at SS, and
-the read paths gain what the inputs lose.
+The SRAMs are clocked ahead of the registers that drive their inputs where
+the skew allows it, because they need 50 ps of hold at every input and a
+data path from a register beside them takes only about 60 ps at FF (40 ps
+clock to output, 20 ps to the pin). Each SRAM's clock pin has its own
+buffer, hung on the nearest free-running register tree (never behind a
+clock gate, since the SRAMs are read every cycle). The buffer climbs from
+the leaf's parent to the first net from which every input meets hold at FF
+with 20 ps in hand. The SRAMs count among the sinks of the skew through
+the hierarchy, so each clock pin must also stay within 80 ps of the latest
+of the top's registers at SS and no later than it, and the climb stops a
+net lower where the next net up would come earlier than that. The
+entry-column SRAMs need more lead than this leaves them, and keep some hold
+buffers. The input setup and the read paths have hundreds of ps to spare at
+SS, and the read paths gain what the inputs lose.
 
 The tile's clock gates sit at its clock root, so a stall leaves only the root
 of each tile's tree and its pin register toggling. That is how power with the
 stall held stays under 15% of full load. Wide registers in the spine and the
-tiles are gated by their valid bits.
+tiles are gated by their valid bits. The top's tables, which change a few
+times per job or less, are gated by their load conditions: the pulse-cost
+working copy, the two candidate sets and the deframer's words, the tags of
+the 32 windows, the record's table slice, and the APB write and committed
+sets in ``apb_clk``.
 
 The top is fed from flip-chip bumps, one of each rail every 50 um, each a 16 um
 pad over the M9 straps. The total is estimated at 200 mW (16 tiles at about

@@ -154,3 +154,25 @@ Not run, and open
   of its margin, which we did not measure.
 - Scan shift, the floorplan check, flat timing, power and IR drop were not
   run on C1.
+
+After C1: the window of the skew
+--------------------------------
+
+On the full rebuild with the gated tables (L15), flat clock timing failed
+the skew through the hierarchy at SS: 143.1 ps, from ``u_entry_ram_1``
+(450.4 ps, hung on its column's tap) to ``u_pulse_ram_2`` (593.5 ps),
+which the rule of C1 had moved later with a pad buffer while its hold
+allowed, on a deep net of column 2. The top's registers spanned 471.7 to
+550.4 ps. From L16 on, an SRAM's clock pin must lie between the latest of
+the top's clk registers at SS (sampled, 551.3 ps on L16's clock tree
+database) and 80 ps before it, no pad buffer is added to make a clock later,
+and the climb stops a net lower where the next net up comes earlier than
+that window. On L16 the entry SRAMs stop below their taps, at 497.9 and
+502.7 ps, with hold at FF +15.2 and +5.7 ps before repair, and the pulse
+SRAMs lie at 516.9 to 543.9 ps::
+
+    clock tree: the top's registers reach 551.3 ps at SS, so an SRAM clock lies between 471.3 and 551.3 ps
+    clock tree: u_entry.u_entry_ram_1.u_macro stops at clknet_0_clock_spine_4, since the next net up comes earlier than the window
+
+So the entry SRAMs keep more hold buffers than in C1, which is the price of
+the skew limit that design review X1 pointed to.
