@@ -11,7 +11,10 @@ first hand-off of both levels' views, made from T4 and L11, and
 ``release_1_0.rst`` the release run R1.0: ``make signoff`` as one command on
 a clean checkout of commit a410392, and the release run of each level.
 ``sram_clock.rst`` records C1, which clocks the SRAMs ahead of their input
-registers (routed ECO, no sign-off).
+registers (routed ECO, no sign-off). ``tile_hold_margin.rst`` and
+``top_congestion.rst`` record the hold repair to its margin and the global
+route's markers, and ``area_power_1_1.rst`` the layouts after release 1.0
+(T6a to T6, L14 to L16) with their before-and-after table.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
@@ -47,6 +50,12 @@ G1      top         fillers             +22.7        0          +9.0      535   
 G2      top         fillers             +71.8        0          +9.6      61        0         836.4 x 258.7 um
 G3      top         fillers             +41.5        0          +13.0     111       0         sign-off +35.7 / +12.9
 C1      top         routed ECO          +66.3        0          +9.3      yes       0         SRAM clocks ahead, 329 SRAM hold buffers
+T6a     tile        sign-off            +72.9        0          +9.7      not kept  0         sign-off FAIL: ir 1.12%
+T6b     tile        sign-off            +54.1        0          +9.1      not kept  0         sign-off FAIL: ir 5.73%
+T6      tile        sign-off            +62.5        0          +7.9      3         0         SIGNOFF PASS
+L14     top         sign-off            +28.9        0          +13.0     not kept  0         stopped: clock slew 0.38 ns
+L15     top         sign-off            +71.5        0          +13.1     not kept  0         flat clock skew 143.1 ps
+L16     top         sign-off            +78.8        0          +3.3      39        0         SIGNOFF PASS; flat hold -3.6 ps
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -67,6 +76,17 @@ The RTL is frozen at commit 35f73be, which gave the core reset its third
 stage after layout run L5. T4 and L11 were made from that RTL. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded here with the run that shows it.
+
+Release 1.1 changes the RTL twice, with no change at any port. The tile
+keeps TG only for its four homopolymer contexts, because the band cell adds
+the merge cost nowhere else (design review W5: 96 flops a tile that the
+synthesis could not drop, ``closure.rst``). The top's quiet tables (the
+pulse-cost working copy, the candidate sets and words, the window tags, the
+APB write and committed sets and the record's table slice) get clock gates
+with their load conditions as enables, because the power breakdown of
+release 1.0's sign-off run put about 6.5 mW of the top's 15 mW of
+standard-cell power into their clocks (``area_power_1_1.rst``). Both
+changes were reviewed before they were made (design review X1, Y1, Y2).
 
 Sign-off figures
 ----------------

@@ -1,31 +1,31 @@
 name,figure,value
-phmm_tile,cell_area_um2,5400.15
+phmm_tile,cell_area_um2,5314
 phmm_tile,core_area_um2,8084.55
 phmm_tile,die_area_um2,8084.55
 phmm_tile,excepted_endpoints,0
 phmm_tile,exceptions,2
-phmm_tile,hold_slack_ns,0.011721
+phmm_tile,hold_slack_ns,0.00791
 phmm_tile,period_ns,1.0667
-phmm_tile,power_mw,10.0611
-phmm_tile,setup_slack_ns,0.063877
-phmm_tile,synth_cells,27638
-phmm_tile,timed_endpoints,34874
-phmm_tile,wire_length_um,225206
+phmm_tile,power_mw,10.2199
+phmm_tile,setup_slack_ns,0.062539
+phmm_tile,synth_cells,27556
+phmm_tile,timed_endpoints,34490
+phmm_tile,wire_length_um,224393
 phmm_top,bench_full_load_end_ns,7685.9
 phmm_top,bench_full_load_start_ns,1682.1
 phmm_top,bench_stall_end_ns,11370
 phmm_top,bench_stall_start_ns,9558.8
 phmm_top,bench_window_cycles,256
-phmm_top,cell_area_um2,13345.4
+phmm_top,cell_area_um2,9118.03
 phmm_top,core_area_um2,73577.7
 phmm_top,die_area_um2,216331
 phmm_top,excepted_endpoints,2770
 phmm_top,exceptions,14
-phmm_top,hold_slack_ns,0.009362
+phmm_top,hold_slack_ns,0.003266
 phmm_top,max_delays_ns,6.0667
 phmm_top,period_ns,1.0667
-phmm_top,power_mw,226.153
-phmm_top,setup_slack_ns,0.07172
-phmm_top,synth_cells,40648
-phmm_top,timed_endpoints,62206
-phmm_top,wire_length_um,1.80573e+06
+phmm_top,power_mw,222.906
+phmm_top,setup_slack_ns,0.078819
+phmm_top,synth_cells,35372
+phmm_top,timed_endpoints,62312
+phmm_top,wire_length_um,1.65551e+06
