@@ -477,9 +477,11 @@ changes was given to reviewers who had no part in it, together with the
 requirements and the specification. They worked the table copy and commit,
 APB read-back, both resets, scan, the tile views, the stall and the SRAM
 timing through it. The TG change was proved against release 1.0 (a
-k-induction check of the column records of all 16 contexts), and each gated
-register group was proved to load in exactly the cycles it loaded before,
-with a latch model of the gate. The faults found are below.
+k-induction check of the column records of all 16 contexts), and the gated
+register groups of the first five modules were proved to load in exactly
+the cycles they loaded before, with a latch model of the gate. The record's
+table slice, gated after the review, was not in that proof. The faults
+found are below.
 
 .. list-table::
    :header-rows: 1

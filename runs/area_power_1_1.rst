@@ -48,7 +48,8 @@ times per job and took their load enable as a multiplexer in front of the
 flop (``u_pulse_cost``, ``u_cand_buffer``, ``u_apb.u_registers``,
 ``u_pulse_ring``, ``u_cand_deframer``, ``u_scheduler``). Their clock pins
 and leaf buffers took about 6.5 mW, the largest part that served no
-function. The tile was already gated: only 9 of its 8,661 registers never
+function (an estimate, since each leaf buffer's power was shared among its
+loads by count). The tile was already gated: only 9 of its 8,661 registers never
 switched. Hold buffers cost area and routing more than power (about 1 mW
 in the whole block).
 
@@ -73,9 +74,11 @@ with their load conditions as enables and ``scan_en`` as test enable: the
 pulse-cost working copy (reset or load), each of the two candidate sets,
 each of the deframer's seven words, the well and tag of each of the 32
 windows, the record's table slice (table writes), and in ``apb_clk`` the
-APB write and committed sets. Each gated group was proved to load in
-exactly the cycles it loaded before, and the crossing check takes the
-committed set into the pulse-cost copy as qualified under its clock gate.
+APB write and committed sets. The groups of the first five modules were
+proved to load in exactly the cycles they loaded before, with a latch model
+of the gate. The record's table slice was gated after that proof, and only
+the testbenches cover it. The crossing check of the whole sign-off takes
+the committed set into the pulse-cost copy as qualified under its gate.
 
 Hold at its cause. In T5 the tile's hold repair after global routing had
 padded paths that already met its margin (``tile_hold_margin.rst``). The
