@@ -501,11 +501,12 @@ found are below.
        at FF still meets input setup, read setup and read hold, but gives
        about 121 ps of skew.
      - medium
-     - The skew through the hierarchy bounds the lead: each SRAM's clock is
-       taken no higher than the root of its column's tree below the
-       balance pads. The pulse SRAMs meet hold at FF without buffers and
-       stay beside their registers. u_entry_ram_1 gets 28 ps of the 41 ps
-       it needs, and keeps some hold buffers.
+     - The skew through the hierarchy bounds the lead: each SRAM's clock
+       pin must lie within 80 ps of the latest of the top's registers at
+       SS and no later than it. The first rule, no higher than the tree's
+       root below the pads, still gave 143.1 ps on L15 and was replaced.
+       The entry SRAMs get less lead than they need and keep some hold
+       buffers.
      - make clock-hierarchy at SS, TT and FF; SRAM arrivals and hold
        without buffers in ``runs/sram_clock.rst``.
    * - Y1
