@@ -183,9 +183,8 @@ clock-hierarchy-bad                    not run   queued behind flat-timing-bad w
                                                  written
 stall-power                            pass      9.74%: 27.8 mW held in stall against 285.1 mW at
                                                  full load; SRAMs 15.9 mW apart
-stall-power-bad                        not run   still running when this was written
-slvt-share                             pass      6.21% (tile 6.58%, top 3.23%); the bad case
-                                                 had not run when this was written
+stall-power-bad                        pass      full-load activity in the stall: 100%, fails
+slvt-share, slvt-share-bad             pass      6.21% (tile 6.58%, top 3.23%); bad case 33.89%
 reset-xcheck, reset-xcheck-bad         pass      no unknown control output; planted fault fails
 stall-latency, stall-latency-bad       pass      3 cycles in simulation; planted fault 5
 reset-sweep, reset-sweep-bad           pass      13 runs; planted fault fails its run
@@ -265,9 +264,10 @@ What got worse, and why:
   171 to 314).
 - The top's static drop rose from 1.36% to 1.39%, with its rails tapped at
   every other M5 strap pair.
-- The tile's SLVT share rose from 5.39% to 6.58% (the overall share fell to
-  6.21%, since the top lost its SLVT repair buffers). Its cause was not
-  looked into.
+- The tile's SLVT share rose from 5.39% to 6.58%, and its cause was not
+  looked into. The overall share fell to 6.21% and the top's from 13.41% to
+  3.23%, with about 45,700 fewer repair buffers at the top; which Vt those
+  buffers had was not counted.
 
 Not run, and open
 -----------------
@@ -282,7 +282,8 @@ Not run, and open
   not tried at the top, since flat timing of the ports relies on the
   padding (+0.5 ps at ``pulse_valid`` in L13).
 - The input ports' hold margin in flat timing at FF was not widened (see
-  Margins); the figure above is as measured.
+  Margins). On L16 the worst hold inside the top at FF, input ports
+  included, is +3.3 ps (L13: +0.5 ps from ``pulse_valid``).
 - About 40 markers remain at the top's global route, in the bands beside
   the entry SRAMs (``top_congestion.rst``).
 - The six control survivors of the new mutant draw have no reading yet.
