@@ -175,13 +175,11 @@ flat-timing, SS                        pass      setup +62.5 ps, hold +16.8 ps
 flat-timing, FF                        FAIL      setup +254.4 ps; hold -3.6 ps on 30 endpoints
                                                  (-40.5 ps in total), all from the tiles'
                                                  rt_score outputs into the spine's score_data
-flat-timing-bad                        running   five of its six cases had failed as they
-                                                 must, and the sixth was running, when this
-                                                 was written
+flat-timing-bad                        pass      all six cases fail as they must
 clock-hierarchy, SS / TT / FF          pass      insertion 554.9 / 422.9 / 347.7 ps, skew
                                                  84.9 / 70.6 / 61.4 ps, 147,244 sinks
-clock-hierarchy-bad                    not run   queued behind flat-timing-bad when this was
-                                                 written
+clock-hierarchy-bad                    not run   started at 20:50 UTC and not ended when this
+                                                 was written
 stall-power                            pass      9.74%: 27.8 mW held in stall against 285.1 mW at
                                                  full load; SRAMs 15.9 mW apart
 stall-power-bad                        pass      full-load activity in the stall: 100%, fails
@@ -275,8 +273,7 @@ Not run, and open
 
 - Flat timing fails hold at FF by 3.6 ps (above), so the project checks do
   not all pass on these layouts. The bad case of the clock through the
-  hierarchy and the last bad case of flat timing had not ended on these
-  layouts when this was written.
+  hierarchy had not ended on these layouts when this was written.
 - No release run (``signoff run --release``) and no uninterrupted ``make
   signoff`` on a clean checkout were made of these layouts. Both levels'
   layouts were made from the committed flow, the tile at commit 4fc2286
