@@ -113,6 +113,7 @@ flat-timing-bad: $(addprefix $(HIER_BAD_DIR)/,tile_caps.SS.spef tile_dropped.SS.
 	  HIER_SPEF_SUBSTITUTE=$(HIER_BAD_TILE)=$(HIER_BAD_DIR)/tile_renamed.SS.spef,"^FAIL spef: " "bad_case_unknown_net")
 	$(call hier_bad_case,flat_timing,SS,wire_caps,\
 	  HIER_SPEF_SUBSTITUTE=$(HIER_BAD_TILE)=$(HIER_BAD_DIR)/tile_caps.SS.spef,"^FAIL setup: .* at $(HIER_BAD_TILE)/")
+	$(call hier_bad_case,flat_timing,SS,boundary_reread,HIER_BAD_SKIP_REREAD=1,"^FAIL boundary: ")
 	$(call hier_bad_case,flat_timing,FF,clock_chain,\
 	  HIER_TOP_NETLIST=$(HIER_BAD_DIR)/top_chain.FF.v HIER_TOP_SPEF=$(HIER_BAD_DIR)/top_chain.FF.spef,\
 	  "^FAIL hold: .* at $(HIER_BAD_TILE)/")

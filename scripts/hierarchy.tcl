@@ -264,11 +264,15 @@ proc load_flat_netlist {} {
   step "netlists linked: [llength $tiles] tiles, [llength $memories] SRAMs"
 
   # parasitics
+  # The top is read first, then each tile: a tile's half of a boundary net
+  # joins the top's network of that net, whereas a top half read after a
+  # tile's replaces the net's whole network.
   set work [setting HIER_WORK]
   file mkdir $work
   set top_parts [split_spef $top_spef $work/top $::tile_names]
   read_parts $top_parts {}
   set tile_parts [split_spef $tile_spef $work/tile]
+  set ::tile_parts {}
   foreach instance $::tile_names {
     set parts $tile_parts
     if {[dict exists $substitutes $instance]} {
@@ -276,6 +280,7 @@ proc load_flat_netlist {} {
       dict unset substitutes $instance
     }
     read_parts $parts [list -path $instance]
+    dict set ::tile_parts $instance $parts
   }
   if {[dict size $substitutes]} {
     stop setup "no tile instance named [dict keys $substitutes]"
@@ -298,15 +303,88 @@ proc load_flat_view {} {
   }
 
   # The SDC's port loads come after the parasitics, which only a second
-  # reading of the top's SPEF applies.
+  # reading of the top's SPEF applies. That reading replaces the networks of
+  # the boundary nets, so the tiles' halves of them are read again after it.
+  # A bad case leaves that out (HIER_BAD_SKIP_REREAD).
   read_parts $top_parts {}
+  if {![info exists ::env(HIER_BAD_SKIP_REREAD)]} {
+    dict for {instance parts} $::tile_parts {
+      read_quietly spef [list read_spef -path $instance [lindex $parts 1]] {}
+    }
+  }
   step "constraints read"
+  check_boundary_caps $top_parts
+}
+
+# boundary wire capacitance
+# Every net across a tile's edge must carry the wire capacitance of both its
+# halves, as the two SPEF files give it: the top's net and, for each tile pin
+# on it, the tile's net on that port. A half lost or read twice fails.
+proc check_boundary_caps {top_parts} {
+  set top_nets [lindex $top_parts 2]
+  set checked 0
+  set wrong {}
+  set tolerance 0.005
+  dict for {key entry} $top_nets {
+    lassign $entry top_cap tile_pins
+    set expected $top_cap
+    set counted {}
+    foreach {instance port} $tile_pins {
+      set tile_ports [lindex [dict get $::tile_parts $instance] 2]
+      if {[dict exists $tile_ports $port]} {
+        lassign [dict get $tile_ports $port] tile_net tile_cap
+        if {"$instance $tile_net" ni $counted} {
+          lappend counted "$instance $tile_net"
+          set expected [expr {$expected + $tile_cap}]
+        }
+      }
+    }
+    lassign $tile_pins instance port
+    set pin_name $instance/$port
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      stop boundary "the top's SPEF names tile pin $pin_name, which the netlist lacks"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      stop boundary "tile pin $pin_name is on no net"
+    }
+    set wire ""
+    foreach line [split [capture boundary [list report_net -digits 4 [get_full_name $net]]] \n] {
+      if {[regexp {^\s*Wire capacitance:\s+(-?[0-9.]+)(-(-?[0-9.]+))?\s*$} $line -> low - high]} {
+        set wire [expr {$high eq "" ? $low : max($low, $high)}]
+      }
+    }
+    if {$wire eq ""} {
+      stop boundary "report_net on the net of $pin_name gave no wire capacitance"
+    }
+    incr checked
+    if {abs($wire - $expected) > $tolerance + 0.01 * $expected} {
+      lappend wrong [list $pin_name $wire $expected]
+    }
+  }
+  if {$checked == 0} {
+    stop boundary "no net across a tile's edge was checked"
+  }
+  note "Boundary nets: $checked checked for the wire capacitance of both halves, [llength $wrong] wrong"
+  if {[llength $wrong]} {
+    fail boundary "[llength $wrong] of $checked nets across a tile's edge carry other than the wire capacitance of both halves"
+    foreach row [lrange $wrong 0 9] {
+      lassign $row pin_name wire expected
+      note "  $pin_name: [format %.3f $wire] fF read, [format %.3f $expected] fF in the SPEF files"
+    }
+    finish
+  }
+  step "boundary: $checked nets carry both halves' wire capacitance"
 }
 
 # Parasitics are read in two parts. Nets that cross a tile's boundary (a
 # tile's ports, the top's nets on the pins of the tiles named) are read whole,
 # so that the top's and the tile's halves join into one network. Every other
 # net is reduced as it is read, which saves about 1 GB in a flat session.
+# The third element returned gives, for the top, each boundary net's wire
+# capacitance (fF) and tile pins; for a tile, each port's net and that net's
+# wire capacitance (fF).
 proc split_spef {source stem {tiles {}}} {
   set inner $stem.inner.spef
   set boundary $stem.boundary.spef
@@ -327,13 +405,20 @@ proc split_spef {source stem {tiles {}}} {
   set crossing 0
   set nets 0
   set crossing_nets 0
+  set unit ""
+  set caps {}
   while {[gets $in line] >= 0} {
     if {$header} {
       if {[string match {\*D_NET *} $line]} {
         set header 0
+        if {$unit eq ""} {
+          stop spef "$source gives no capacitance unit of 1 PF or 1 FF"
+        }
       } else {
         if {[regexp {^(\*\d+)\s+(\S+)} $line -> index name]} {
           dict set names $index $name
+        } elseif {[regexp {^\*C_UNIT\s+1\s+(PF|FF)\s*$} $line -> prefix]} {
+          set unit [expr {$prefix eq "PF" ? 1000.0 : 1.0}]
         }
         puts $inner_out $line
         puts $boundary_out $line
@@ -355,7 +440,11 @@ proc split_spef {source stem {tiles {}}} {
       incr nets
       if {$crossing} {
         incr crossing_nets
+        if {![llength $tiles]} {
+          set block [ground_port_couplings $block]
+        }
         puts $boundary_out [join $block \n]
+        boundary_entry caps $block $names $boundary_instances $unit $source
       } else {
         puts $inner_out [join $block \n]
       }
@@ -373,7 +462,85 @@ proc split_spef {source stem {tiles {}}} {
     stop spef "$source has $nets nets, $crossing_nets of them on the tile boundary"
   }
   step "$source: $nets nets, $crossing_nets on the tile boundary"
-  return [list $inner $boundary]
+  return [list $inner $boundary $caps]
+}
+
+# A tile's port node becomes the tile pin when the tile's SPEF is read with
+# -path, and sta then drops the coupling capacitors on that node (on L16 up
+# to 0.19 fF a net, on 339 of 5001 boundary nets), where it grounds every
+# other coupling capacitor. Each one on a port node of the net is therefore
+# written as a ground capacitor on that node, as sta would read it.
+proc ground_port_couplings {block} {
+  set ports {}
+  set section ""
+  foreach line $block {
+    if {[regexp {^\*P\s+(\S+)\s} $line -> port]} {
+      lappend ports $port
+    }
+  }
+  set result {}
+  foreach line $block {
+    if {[regexp {^\*(CONN|CAP|RES|END)\s*$} $line -> section]} {
+    } elseif {$section eq "CAP" && [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> id one two value]} {
+      if {$one in $ports} {
+        set line "$id $one $value"
+      } elseif {$two in $ports} {
+        set line "$id $two $value"
+      }
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+# One boundary net's entry in the dict named by caps_name: its wire
+# capacitance in fF (ground and coupling capacitors, as sta grounds coupling
+# when it reads), and for the top the tile pins on it, for a tile its ports.
+proc boundary_entry {caps_name block names instances unit source} {
+  upvar 1 $caps_name caps
+  set start [lsearch -regexp $block {^\*D_NET\s}]
+  if {$start < 0 || ![regexp {^\*D_NET\s+(\S+)\s} [lindex $block $start] -> net]} {
+    stop spef "$source: a net without a header, ending '[lindex $block end]'"
+  }
+  set section ""
+  set cap 0.0
+  set pins {}
+  set ports {}
+  foreach line [lrange $block [expr {$start + 1}] end] {
+    if {[regexp {^\*(CONN|CAP|RES|END)\s*$} $line -> section]} {
+      continue
+    }
+    if {$section eq "CONN"} {
+      if {[regexp {^\*I\s+(\S+):(\S+)\s} $line -> instance port]} {
+        if {[dict exists $names $instance]} {
+          set instance [dict get $names $instance]
+        }
+        if {[dict exists $instances $instance]} {
+          lappend pins $instance [regsub -all {\\(.)} $port {\1}]
+        }
+      } elseif {[regexp {^\*P\s+(\S+)\s} $line -> port]} {
+        if {[dict exists $names $port]} {
+          set port [dict get $names $port]
+        }
+        lappend ports [regsub -all {\\(.)} $port {\1}]
+      }
+    } elseif {$section eq "CAP" && [string trim $line] ne ""} {
+      if {![regexp {^\d+\s+\S+(\s+\S+)?\s+(\S+)\s*$} $line -> - value]
+          || ![string is double -strict $value]} {
+        stop spef "$source: unparsed capacitor line '$line' of net $net"
+      }
+      set cap [expr {$cap + $value * $unit}]
+    }
+  }
+  if {[dict size $instances]} {
+    if {[llength $pins]} {
+      dict set caps $net [list $cap $pins]
+    }
+  } else {
+    foreach port $ports {
+      dict set caps $port [list $net $cap]
+    }
+  }
 }
 
 proc read_parts {parts options} {
