@@ -90,15 +90,18 @@ check:
 # Every step runs even when an earlier one fails, so that one run gives every
 # result; the target fails if any step did. The sign-off command ends with 0
 # on SIGNOFF OPEN, where every miss stands in signoff/pending. Once both
-# sign-off runs have ended, the project's checks run in four lanes side by
+# sign-off runs have ended, the project's checks run in five lanes side by
 # side. The steps of one lane share build folders and run in turn, and each
-# lane's log is printed whole when all have ended.
+# lane's log is printed whole when all have ended. The flat sessions take
+# about 7 GB and 20 to 26 minutes each, so the flat and clock checks and
+# their bad cases are spread over three lanes.
 SIGNOFF_RUNS = signoff-tile signoff-top
 SIGNOFF_LANES = \
   "equivalence check-floorplan-final check-floorplan-bad check-floorplan-bad-top \
    scan-shift-tile scan-shift-top scan-shift-bad reset-xcheck reset-xcheck-bad \
    stall-latency stall-latency-bad reset-sweep reset-sweep-bad handoff handoff-bad" \
-  "flat-timing flat-timing-bad clock-hierarchy-bad" \
+  "flat-timing clock-hierarchy-bad" \
+  "flat-timing-bad" \
   "clock-hierarchy" \
   "stall-power stall-power-bad slvt-share slvt-share-bad"
 SIGNOFF_LOGS = $(BUILD)/signoff_steps
