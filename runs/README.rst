@@ -15,6 +15,9 @@ registers (routed ECO, no sign-off). ``tile_hold_margin.rst`` and
 ``top_congestion.rst`` record the hold repair to its margin and the global
 route's markers, and ``area_power_1_1.rst`` the layouts after release 1.0
 (T6a to T6, L14 to L16) with their before-and-after table.
+``flat_boundary.rst`` records the fix of the flat checks' reading of the
+nets across the tiles' edges: L16's flat hold at FF read -3.6 ps before it
+and +3.3 ps after.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
@@ -55,7 +58,7 @@ T6b     tile        sign-off            +54.1        0          +9.1      not ke
 T6      tile        sign-off            +62.5        0          +7.9      3         0         SIGNOFF PASS
 L14     top         sign-off            +28.9        0          +13.0     not kept  0         stopped: clock slew 0.38 ns
 L15     top         sign-off            +71.5        0          +13.1     not kept  0         flat clock skew 143.1 ps
-L16     top         sign-off            +78.8        0          +3.3      39        0         SIGNOFF PASS; flat hold -3.6 ps
+L16     top         sign-off            +78.8        0          +3.3      39        0         SIGNOFF PASS; flat hold +3.3 ps
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9

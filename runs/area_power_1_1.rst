@@ -160,7 +160,9 @@ Project checks on T6 and L16
 ----------------------------
 
 Each was run by its make target on the layouts and the whole sign-off runs
-above, in the four lanes that ``make signoff`` now uses.
+above, in the four lanes that ``make signoff`` then used. Flat timing and
+the clock check at SS were run again after the fix of their boundary
+reading (``flat_boundary.rst``); both readings are given.
 
 =====================================  ========  ====================================================
 step                                   result    figure or note
@@ -171,13 +173,20 @@ check-floorplan-final, tile and top    pass      13 and 14 checks; tile utilizat
 check-floorplan-bad, -bad-top          pass      fail on their listed rules, as they must
 scan-shift-tile, scan-shift-top        pass      4 tile chains of 2,141 or 2,142 flops; 16 top chains
 scan-shift-bad                         pass      all four cases fail on their chains
-flat-timing, SS                        pass      setup +62.5 ps, hold +16.8 ps
+flat-timing, SS                        pass      setup +62.5 ps, hold +16.8 ps; after the
+                                                 boundary fix hold +20.4 ps
 flat-timing, FF                        FAIL      setup +254.4 ps; hold -3.6 ps on 30 endpoints
                                                  (-40.5 ps in total), all from the tiles'
-                                                 rt_score outputs into the spine's score_data
-flat-timing-bad                        pass      all six cases fail as they must
+                                                 rt_score outputs into the spine's score_data.
+                                                 After the boundary fix: pass, setup
+                                                 +245.5 ps, hold +3.3 ps (+14.2 ps across the
+                                                 tile boundary)
+flat-timing-bad                        pass      all six cases fail as they must (the seventh,
+                                                 boundary_reread, came with the fix and
+                                                 fails as it must)
 clock-hierarchy, SS / TT / FF          pass      insertion 554.9 / 422.9 / 347.7 ps, skew
-                                                 84.9 / 70.6 / 61.4 ps, 147,244 sinks
+                                                 84.9 / 70.6 / 61.4 ps, 147,244 sinks; at SS
+                                                 after the boundary fix 556.8 ps, 80.1 ps
 clock-hierarchy-bad                    not run   started at 20:50 UTC and not ended when this
                                                  was written
 stall-power                            pass      9.74%: 27.8 mW held in stall against 285.1 mW at
@@ -236,14 +245,15 @@ What got worse, and why:
 - The tile's hold at FF is +7.9 ps against +11.7 ps, because its repairs no
   longer pad past the 10 ps margin. Inside the tiles, flat timing still
   reads +9.8 ps at FF.
-- Flat timing fails hold at FF by 3.6 ps on 30 paths from the tiles'
+- Flat timing failed hold at FF by 3.6 ps on 30 paths from the tiles'
   ``rt_score`` outputs into the spine's ``score_data`` registers (L13:
-  +0.5 ps on a link input, +13.1 ps across the tile boundary). The tile's
-  repair no longer pads its output paths, and the top's repair reads the
-  tile's views with the layout's 5% early derate, which no longer covers
-  the difference to flat timing. The miss stands in ``signoff/pending``;
-  the next layout needs a hold margin on those paths in the top's routed
-  ECO.
+  +0.5 ps on a link input, +13.1 ps across the tile boundary). The cause
+  was the flat check's reading, which left the nets across the tiles'
+  edges without their wires (``flat_boundary.rst``). With that fixed, the
+  same layouts give +3.3 ps at FF (+14.2 ps across the boundary), and the
+  row in ``signoff/pending`` was removed. Release 1.0's flat figures in the
+  table came from the check before the fix and were not measured again,
+  since that run's extraction is no longer kept.
 - The top's hold buffers rose from 4,130 to 4,988. Those at the SRAM inputs
   fell from 2,472 to 961, but those between the top's own cells rose from
   400 to 1,617, into scan inputs from 487 to 907, after tile outputs from
@@ -271,9 +281,9 @@ What got worse, and why:
 Not run, and open
 -----------------
 
-- Flat timing fails hold at FF by 3.6 ps (above), so the project checks do
-  not all pass on these layouts. The bad case of the clock through the
-  hierarchy had not ended on these layouts when this was written.
+- Flat timing failed hold at FF by 3.6 ps (above) until its reading was
+  fixed. The bad case of the clock through the hierarchy had not ended on
+  these layouts when this was written.
 - No release run (``signoff run --release``) and no uninterrupted ``make
   signoff`` on a clean checkout were made of these layouts. Both levels'
   layouts were made from the committed flow, the tile at commit 4fc2286
