@@ -15,6 +15,9 @@ registers (routed ECO, no sign-off). ``tile_hold_margin.rst`` and
 ``top_congestion.rst`` record the hold repair to its margin and the global
 route's markers, and ``area_power_1_1.rst`` the layouts after release 1.0
 (T6a to T6, L14 to L16) with their before-and-after table.
+``release_1_1.rst`` records the release run R1.1: ``make signoff`` as one
+command on a clean checkout of commit 46bdbaf, and the release run of each
+level, with the before-and-after table against release 1.0.
 ``flat_boundary.rst`` records the fix of the flat checks' reading of the
 nets across the tiles' edges: L16's flat hold at FF read -3.6 ps before it
 and +3.3 ps after.
@@ -59,6 +62,8 @@ T6      tile        sign-off            +62.5        0          +7.9      3     
 L14     top         sign-off            +28.9        0          +13.0     not kept  0         stopped: clock slew 0.38 ns
 L15     top         sign-off            +71.5        0          +13.1     not kept  0         flat clock skew 143.1 ps
 L16     top         sign-off            +78.8        0          +3.3      39        0         SIGNOFF PASS; flat hold +3.3 ps
+R1.1    tile        release             +62.5        0          +7.9      3         0         SIGNOFF PASS (T6)
+R1.1    top         release             +78.8        0          +3.3      39        0         SIGNOFF PASS (L16)
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -95,8 +100,9 @@ Sign-off figures
 ----------------
 
 ``signoff.csv`` is generated: the sign-off command writes each level's main
-figures into it on a run with ``--record`` (R1.0 for both levels, that is
-T5 and L13), and its record check compares every later run with them.
+figures into it on a run with ``--record`` (now T6 and L16, whose whole
+runs R1.1 repeated with the same figures), and its record check compares
+every later run with them.
 
 S1, first synthesis
 -------------------

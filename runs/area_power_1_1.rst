@@ -285,9 +285,11 @@ Not run, and open
   fixed. The bad case of the clock through the hierarchy had not ended on
   these layouts when this was written.
 - No release run (``signoff run --release``) and no uninterrupted ``make
-  signoff`` on a clean checkout were made of these layouts. Both levels'
-  layouts were made from the committed flow, the tile at commit 4fc2286
-  and the top at f04f130, whose later changes touch only the top's files.
+  signoff`` on a clean checkout had been made of these layouts when this
+  was written. Both levels' layouts were made from the committed flow, the
+  tile at commit 4fc2286 and the top at f04f130, whose later changes touch
+  only the top's files. ``release_1_1.rst`` records both runs, which
+  rebuilt the same layouts.
 - The top's hold repair does not stop at its margin yet; the tile's fix was
   not tried at the top, since flat timing of the ports relies on the
   padding (+0.5 ps at ``pulse_valid`` in L13).
@@ -296,5 +298,6 @@ Not run, and open
   included, is +3.3 ps (L13: +0.5 ps from ``pulse_valid``).
 - About 40 markers remain at the top's global route, in the bands beside
   the entry SRAMs (``top_congestion.rst``).
-- The six control survivors of the new mutant draw have no reading yet.
+- The six control survivors of the new mutant draw had no reading yet
+  (they now have, in ``tb/KNOWN_MISSES.rst``).
 - Registers that hold a constant were kept (design review Y2).
