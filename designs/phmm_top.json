@@ -80,7 +80,9 @@
       "+test=backpressure +seed=6",
       "+test=malformed +seed=7",
       "+test=review +seed=8",
-      "+test=reset_shortest +seed=9"
+      "+test=reset_shortest +seed=9",
+      "+test=lost_set_room +seed=10",
+      "+test=lost_set_held +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

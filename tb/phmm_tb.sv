@@ -958,6 +958,7 @@ module phmm_tb;
   localparam int LOSE_ODD = 2;
   localparam int LOSE_WINDOWS = 3;
   localparam int LOSE_SET = 4;
+  localparam int LOSE_UNSENT = 5;  // neither window sent
 
   function automatic void send_job(int pair, int window, bit first, int count, bit ties = 0,
                                    int pairing = PAIRING_GOOD, int lose = LOSE_NONE, int winner = -1);
@@ -984,7 +985,7 @@ module phmm_tb;
         push_window(2 * pair, tag, random_pulses());
         push_window(2 * other + 1, tag, random_pulses());
       end
-      default: begin
+      default: if (lose != LOSE_UNSENT) begin
         push_window(2 * pair, tag, even, (lose == LOSE_EVEN || lose == LOSE_WINDOWS) ? pick(1, 4) : 0);
         push_window(2 * pair + 1, tag, odd, (lose == LOSE_ODD || lose == LOSE_WINDOWS) ? pick(1, 4) : 0);
       end
@@ -1139,6 +1140,7 @@ module phmm_tb;
   int  pulse_gap_percent = 0;
   int  cand_gap_percent = 0;
   int  score_ready_percent = 100;
+  int  score_ready_period = 0;
   bit  score_hold_low = 0;
   int  pulse_beats = 0;
   int  cand_beats = 0;
@@ -1203,9 +1205,12 @@ module phmm_tb;
 
   initial begin : score_ready_driver
     forever begin
+      bit ready;
       @(cb);
       #(drive_delay);
-      score_ready = !score_hold_low && int'(next_random(rng_score) % 100) < score_ready_percent;
+      ready = int'(next_random(rng_score) % 100) < score_ready_percent;
+      if (score_ready_period > 0) ready = cycle % score_ready_period == 0;
+      score_ready = !score_hold_low && ready;
     end
   end
 
@@ -2511,6 +2516,62 @@ module phmm_tb;
     next_window[pair_centre] = 9;
   endtask
 
+  // Lost candidate sets and the room of the result stage. A lone discard takes a place in
+  // the result stage like a job's first step, and the two must not both take the last place.
+  // Every set has the first-window flag, and the tags count on from the bench's starting tag,
+  // so they may wrap from 255 to 0.
+
+  // pairs of their own, 4 apart
+  function automatic void lost_set_pairs(output int pairs [6]);
+    int base;
+    base = pick(0, PAIRS - 1);
+    for (int k = 0; k < 6; k++) pairs[k] = (base + 4 * k) % PAIRS;
+  endfunction
+
+  // no word may follow the last expected one
+  task automatic check_no_more_words(input int cycles);
+    repeat (cycles) begin
+      @(cb);
+      if (cb.score_valid === 1'b1 && jobs.size() == 0 && !current_active) begin
+        fail($sformatf("score word after the last expected one: %s", word_text(cb.score_data)));
+        break;
+      end
+    end
+  endtask
+
+  // Jobs 0 to 4, with the windows of jobs 1 and 3 never sent. The candidate buffer fills its
+  // entries in turn, so job 2's set enters only when job 0's last step frees entry 0, and job 3's
+  // set follows it into entry 1. Job 2's first step then comes while job 0's words are sent, and
+  // job 3's set, discarded against job 4's windows, waits only for that step. With the score
+  // link always ready the step comes only four cycles before job 0's place is free, so a design
+  // that started job 2 a little later would miss the race here (Testbench known misses, Lost
+  // candidate sets).
+  task automatic test_lost_set_room();
+    int pairs [6];
+    lost_set_pairs(pairs);
+    for (int k = 0; k < 5; k++) job(pairs[k], 0, 1, 16, 0, PAIRING_GOOD, (k % 2 == 1) ? LOSE_UNSENT : LOSE_NONE);
+    wait_reported();
+    check_no_more_words(600);
+    check_errors();
+  endtask
+
+  // The same with the score link held: the result stage fills with jobs 0 to 2, and job 3
+  // starts once job 0's place is free. Job 4's set is discarded in the cycle after
+  // job 3's first step, while job 1's words trickle out.
+  task automatic test_lost_set_held();
+    int pairs [6];
+    lost_set_pairs(pairs);
+    score_hold_low = 1;
+    for (int k = 0; k < 6; k++) job(pairs[k], 0, 1, 16, 0, PAIRING_GOOD, (k == 4) ? LOSE_UNSENT : LOSE_NONE);
+    wait_cycles(6000);
+    score_ready_period = 7;
+    score_hold_low = 0;
+    wait_reported();
+    check_no_more_words(600);
+    score_ready_period = 0;
+    check_errors();
+  endtask
+
 `include "phmm_reset_tests.svh"
 `include "phmm_interface_checks.svh"
 
@@ -2558,6 +2619,8 @@ module phmm_tb;
       "backpressure": begin start(24, 12); test_backpressure(); end
       "malformed": begin start(20, 10); test_malformed(); end
       "review": begin start(20, 10); test_review(); end
+      "lost_set_room": begin start(20, 10); test_lost_set_room(); end
+      "lost_set_held": begin start(20, 10); test_lost_set_held(); end
       default: run_reset_test(test_name);
     endcase
     wait_reported();
