@@ -218,13 +218,20 @@ module phmm_scheduler
 
   // A job's step 126 overwrites the exit buffer that the job before it is read back from.
   assign exit_block = band[newest_q] && slot_step_q[newest_q] == STEP_EXIT_FIRST && readback_wait;
-  assign first_block = |first_step && !room;
+
+  // The result stage counts a push in room only from the cycle after
+  // job_push, so while a push is on its way every decision sees no room.
+  // Two pushes decided on one reading of room would overfill it.
+  logic room_free;
+
+  assign room_free = room && !job_push;
+  assign first_block = |first_step && !room_free;
   assign newest_ok = !band[newest_q] || slot_step_q[newest_q] >= STEP_NEXT_PREFILL;
   assign table_now = apply_state_q == APPLY_TABLE;
 
   assign start_ok = down && apply_state_q == APPLY_RUN && next_valid_q && desc_sent_q
                     && pf_state_q == PF_READY && slot_state_q[next_parity_q] == SLOT_IDLE
-                    && newest_ok && room;
+                    && newest_ok && room_free;
 
   assign step_a = !phase_q && !table_now && rows_ok && !exit_block && !first_block
                   && (|band || start_ok);
@@ -504,7 +511,7 @@ module phmm_scheduler
   // earlier job of the pair is left to write back and set the bit again.
   // Discarded windows wait until they are the oldest in the ring, so that the
   // ring still frees windows in order.
-  assign discard = match_bad_q && room && !unpushed && !(|head_held)
+  assign discard = match_bad_q && room_free && !unpushed && !(|head_held)
                    && (drop_count_q == 2'd0 || ring_released == claim_q);
   assign drop_window = match_drop_q && ring_released == claim_q;
   assign match_take = match_good_q || discard;
