@@ -24,17 +24,6 @@ source [file join [file dirname [info script]] phmm_common.sdc]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
-# tiles
-if {[info exists ::env(PHMM_SCAN_FREE)] && $::env(PHMM_SCAN_FREE)} {
-  # The layout takes the tiles' early delays 5% short. Timed flat with the
-  # tile's netlist, hold from the tiles' outputs came out 8.6 ps worse at FF
-  # than the tile's timing view showed. That flat reading left the wire
-  # capacitance of the nets across the tiles' edges out; the derate stays
-  # until the corrected flat timing has been compared with the views on a
-  # layout made without it.
-  set_timing_derate -early -cell_delay 0.95 [get_lib_cells */phmm_tile]
-}
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_clk]
