@@ -226,8 +226,8 @@ proc memory_hold_met {inst} {
 }
 
 # The SRAMs count among the sinks of the skew through the hierarchy, so
-# each clock pin must stay within memory_skew_window of the latest of the
-# top's registers at SS, and no later than it.
+# each clock pin must stay within memory_skew_window of the latest register
+# at SS, the top's or a tile's, and no later than it.
 estimate_parasitics -placement
 set register_pins {}
 foreach inst [$block getInsts] {
@@ -246,9 +246,18 @@ for {set index 0} {$index < [llength $register_pins]} {incr index $step} {
 if {$latest_register <= 0.0} {
   error "clock tree: no clk arrival at any sampled register"
 }
+set latest_top_register $latest_register
+
+# tiles' latest registers, from the slow view's latest clock tree path
+set latest_tile_register 0.0
+set slow_tile_latency [tile_tree_latency $tile_views/phmm_tile_slow.lib max]
+foreach pin $tile_pins {
+  set latest_tile_register [expr {max($latest_tile_register, [clock_arrival $pin slow] + $slow_tile_latency)}]
+}
+set latest_register [expr {max($latest_top_register, $latest_tile_register)}]
 set earliest_memory [expr {$latest_register - $memory_skew_window}]
-puts [format "clock tree: the top's registers reach %.1f ps at SS, so an SRAM clock lies between %.1f and %.1f ps" \
-        $latest_register $earliest_memory $latest_register]
+puts [format "clock tree: the latest registers reach %.1f ps at SS (top %.1f ps, tiles %.1f ps), so an SRAM clock lies between %.1f and %.1f ps" \
+        $latest_register $latest_top_register $latest_tile_register $earliest_memory $latest_register]
 
 foreach entry $memories {
   lassign $entry inst clock_net
