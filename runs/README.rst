@@ -20,7 +20,10 @@ command on a clean checkout of commit 46bdbaf, and the release run of each
 level, with the before-and-after table against release 1.0.
 ``flat_boundary.rst`` records the fix of the flat checks' reading of the
 nets across the tiles' edges: L16's flat hold at FF read -3.6 ps before it
-and +3.3 ps after.
+and +3.3 ps after. ``result_room.rst`` records the scheduler's fix for a
+lone discard, the removal of the tiles' early derate and the SRAM clock
+window, with the layouts L17 and L18, and ``release_1_2.rst`` the release
+run R1.2 on commit 72103ff.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
@@ -64,6 +67,10 @@ L15     top         sign-off            +71.5        0          +13.1     not ke
 L16     top         sign-off            +78.8        0          +3.3      39        0         SIGNOFF PASS; flat hold +3.3 ps
 R1.1    tile        release             +62.5        0          +7.9      3         0         SIGNOFF PASS (T6)
 R1.1    top         release             +78.8        0          +3.3      39        0         SIGNOFF PASS (L16)
+L17     top         sign-off            +68.0        0          +2.3      53        0         flat clock skew 100.8 ps
+L18     top         sign-off            +86.9        0          +0.8      84        0         SIGNOFF PASS; flat skew 84.6 ps
+R1.2    tile        release             +62.5        0          +7.9      3         0         SIGNOFF PASS (T6)
+R1.2    top         release             +86.9        0          +0.8      84        0         @R12TOP@
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9
@@ -96,13 +103,19 @@ release 1.0's sign-off run put about 6.5 mW of the top's 15 mW of
 standard-cell power into their clocks (``area_power_1_1.rst``). Both
 changes were reviewed before they were made (design review X1, Y1, Y2).
 
+Release 1.2 changes the scheduler once (commit ed481ae), because two new
+runs of the top bench, ``lost_set_room`` and ``lost_set_held``, failed on
+the RTL before it: a set discarded alone in the cycle after a job's first
+step took the result stage's last place as well, and the oldest job lost
+its last score word (``result_room.rst``).
+
 Sign-off figures
 ----------------
 
 ``signoff.csv`` is generated: the sign-off command writes each level's main
-figures into it on a run with ``--record`` (now T6 and L16, whose whole
-runs R1.1 repeated with the same figures), and its record check compares
-every later run with them.
+figures into it on a run with ``--record`` (now T6 and L18, from the
+whole runs of R1.2), and its record check compares every later run with
+them.
 
 S1, first synthesis
 -------------------
