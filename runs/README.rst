@@ -70,7 +70,7 @@ R1.1    top         release             +78.8        0          +3.3      39    
 L17     top         sign-off            +68.0        0          +2.3      53        0         flat clock skew 100.8 ps
 L18     top         sign-off            +86.9        0          +0.8      84        0         SIGNOFF PASS; flat skew 84.6 ps
 R1.2    tile        release             +62.5        0          +7.9      3         0         SIGNOFF PASS (T6)
-R1.2    top         release             +86.9        0          +0.8      84        0         @R12TOP@
+R1.2    top         release             +86.9        0          +0.8      84        0         SIGNOFF PASS (L18)
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 
 T4 is the tile with its M6 band on the pin edge (commit 4a37644), which L9

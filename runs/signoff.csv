@@ -16,16 +16,16 @@ phmm_top,bench_full_load_start_ns,1682.1
 phmm_top,bench_stall_end_ns,11370
 phmm_top,bench_stall_start_ns,9558.8
 phmm_top,bench_window_cycles,256
-phmm_top,cell_area_um2,9118.03
+phmm_top,cell_area_um2,9327.77
 phmm_top,core_area_um2,73577.7
 phmm_top,die_area_um2,216331
 phmm_top,excepted_endpoints,2770
 phmm_top,exceptions,14
-phmm_top,hold_slack_ns,0.003266
+phmm_top,hold_slack_ns,0.000763
 phmm_top,max_delays_ns,6.0667
 phmm_top,period_ns,1.0667
-phmm_top,power_mw,222.906
-phmm_top,setup_slack_ns,0.078819
-phmm_top,synth_cells,35372
-phmm_top,timed_endpoints,62312
-phmm_top,wire_length_um,1.65551e+06
+phmm_top,power_mw,222.953
+phmm_top,setup_slack_ns,0.086929
+phmm_top,synth_cells,35482
+phmm_top,timed_endpoints,62304
+phmm_top,wire_length_um,1.66766e+06
