@@ -155,7 +155,9 @@ What got worse, and why:
   SS in the clock tree stage, hold -22.3 ps at FF before repair), because
   the net above it lies before the window that now counts the tiles'
   registers. The hold buffers into SRAM inputs went from 284 on L17 to
-  1,689 on L18. Release 1.1's count of them was not kept.
+  1,689 on L18, which we take to come mostly from that move; their split
+  between the SRAMs was not counted, and release 1.1's count of them was
+  not kept.
 - The top's hold at FF is +0.8 ps, against +3.3 ps, on the same kind of
   path as before: ``apb_pwdata[11]`` into the APB write set. The routed
   repair gives those inputs its 2 ps margin, which the sign-off's reading

@@ -93,9 +93,9 @@ across the tiles' edges. With that reading fixed, L16, made in effect
 without the margin, met flat hold at FF across the tiles' edges with
 +14.2 ps (``flat_boundary.rst``). That is the comparison the margin was
 waiting for, so the line was removed (commit 544af61) rather than made a
-product, and the open item is closed. Flat timing of L18, the first layout
+product, and the open item is closed. Flat timing of L17 and L18, both
 made from constraints without the line, meets hold at FF across the tiles'
-edges with +33.3 ps.
+edges with +19.6 and +33.3 ps.
 
 L17 and the SRAM clock window
 -----------------------------
@@ -137,9 +137,10 @@ stopped at the clock tree stage.
 Flat clock timing of the routed L18 reads 84.6 ps of skew at SS (76.5 at
 TT, 73.3 at FF), from a register of ``u_tile_7`` (483.9 ps) to one of
 ``u_tile_11`` (568.5 ps). The SRAMs' clock pins lie at 494.7 to 558.1 ps.
-The price is hold repair on ``u_entry_ram_1``'s side: the top's hold
-buffers into SRAM inputs went from 284 on L17 to 1,689 on L18, and all of
-the top's hold buffers from 4,164 to 5,618.
+The price is in hold repair. The top's hold buffers into SRAM inputs went
+from 284 on L17 to 1,689 on L18, and all of the top's hold buffers from
+4,164 to 5,618. How the SRAM inputs' buffers split between the six SRAMs
+was not counted.
 
 ECOs
 ----
@@ -183,7 +184,7 @@ Not checked
   last word has been taken are listed in ``tb/KNOWN_MISSES.rst``. The
   second was read from the RTL and not tested.
 - Whether ``u_entry_ram_1`` could stay one net higher with a pad buffer,
-  and so avoid most of its hold buffers, was not tried. L16's rule adds no
+  and so need fewer hold buffers, was not tried. L16's rule adds no
   pad to make an SRAM clock later.
 - The top's hold at FF (+0.8 ps, from ``apb_pwdata``) stays the thinnest
   figure of the release. How much of the top's hold repair is padding past
