@@ -22,7 +22,7 @@ reset-xcheck-bad:
 	$(call rtl_check_bad,reset_xcheck,tests/reset_xcheck/drop_score_valid_reset.patch,see the lines above)
 
 stall-latency-bad:
-	$(call rtl_check_bad,stall_latency,tests/stall_latency/two_spine_stages.patch,latency)
+	$(call rtl_check_bad,stall_latency,tests/stall_latency/one_spine_stage.patch,latency)
 
 reset-sweep:
 	scripts/reset_sweep.sh

@@ -98,15 +98,15 @@ module phmm_stall_latency_tb;
   assign gates[14] = `TILE_GATES(14);
   assign gates[15] = `TILE_GATES(15);
 
-  // The decision is the record-build stage whose op becomes rec_op and
-  // rec_stall at edge 0.
+  // The scheduler's decision register, ahead of the record build's second
+  // control stage and the centre register (edge 0).
   logic [3:0] decision_op;
   logic       decision_well;
   logic       decision_kind;
 
-  assign decision_op = dut.u_scheduler.u_record_build.op_q;
-  assign decision_well = dut.u_scheduler.u_record_build.well_q;
-  assign decision_kind = dut.u_scheduler.u_record_build.kind_q;
+  assign decision_op = dut.u_scheduler.ctl_op;
+  assign decision_well = dut.u_scheduler.ctl_well;
+  assign decision_kind = dut.u_scheduler.ctl_kind;
 
   // random stimulus
   longint unsigned rng = 64'h5DEECE66D;
