@@ -283,15 +283,19 @@ same descriptor register, and before the first column of job ``n+1``.
 Broadcast records
 ~~~~~~~~~~~~~~~~~
 
-The record stream from the scheduler reaches every tile after the same number
-of register stages: the centre register (edge 0), the edge-1 group over the
-tile's column pair, and the tile's own pin register (edge 2). The pin register
-drives the enables of the tile's record gates, so a stall decided by the
-scheduler stops the row and column records of every tile at the third edge
-after the scheduler's decision register, within the limit of four cycles. The
-cost, stage-1 and state gates close one edge later each, as the empty record
-reaches their stage, so that the steps already issued complete
-(``scripts/stall_latency.sh`` measures both).
+The scheduler decides each record (step, table write or empty) into its
+decision register. The record build takes it into a second control stage, in
+which the entry values and the table slice are selected, and from there it
+reaches every tile after the same number of register stages: the centre
+register (edge 0), the edge-1 group over the tile's column pair, and the
+tile's own pin register (edge 2). The pin register drives the enables of the
+tile's record gates. A stall decided by the scheduler therefore changes the
+enables of the row and column gates of every tile at the fourth edge after
+the decision register took it, which is the limit of four cycles. The cost,
+stage-1 and state gates close one edge later each (fifth to seventh edge), as
+the empty record reaches their stage, so that the steps already issued
+complete. ``scripts/stall_latency.sh`` measures both in simulation from the
+decision register, and fails a copy of the RTL with one more spine stage.
 
 ``bc_op`` is 0 for an empty record, 1 for a step and 2 for a table write.
 ``bc_stall`` is 1 in every record that is not a step. ``rtl/phmm_pkg.sv`` gives

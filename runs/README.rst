@@ -23,7 +23,9 @@ nets across the tiles' edges: L16's flat hold at FF read -3.6 ps before it
 and +3.3 ps after. ``result_room.rst`` records the scheduler's fix for a
 lone discard, the removal of the tiles' early derate and the SRAM clock
 window, with the layouts L17 and L18, and ``release_1_2.rst`` the release
-run R1.2 on commit 72103ff.
+run R1.2 on commit 72103ff. ``stall_latency.rst`` records the stall-latency
+check counted from the scheduler's decision register (4 cycles), one stage
+earlier than the count of 3 in the release records.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
