@@ -146,8 +146,8 @@ Second round
      - medium
      - A committed set separate from the write set, changed only by an
        accepted commit or an APB reset. A commit is refused while a transfer
-       is pending or the core is in reset or reloading. Transfers and reloads
-       read only the committed set.
+       is pending or CORE_READY reads 0. Transfers and reloads read only the
+       committed set.
      - Top bench commit run: half a new set written, core reset alone, old
        set in use; commit followed at once by more writes.
    * - S4
@@ -250,7 +250,8 @@ recursion. The faults found are below.
    * - V7
      - A commit can be accepted in the first APB cycles of a core reset.
      - medium
-     - Specified: the reload after the reset takes the new set.
+     - Specified: such a commit can land in the reset or the reload, and the
+       core copies the new set once more before any job starts.
      - Top bench core reset in each cycle of a commit.
    * - V8
      - The ``apb_clk`` flops had no scan ports.

@@ -6,7 +6,9 @@ The block has one core clock ``clk`` (937.5 MHz) and one APB clock ``apb_clk``
 use valid/ready handshakes: a beat transfers in a cycle in which valid and
 ready are both high at the rising edge. Valid must not fall, and data must not
 change, while valid is high and ready is low. Ready may change at any edge.
-Every output is driven from a flip-flop, through at most one gate.
+Every output is driven from a flip-flop through at most one gate, except
+``pulse_ready``, ``cand_ready`` and ``score_valid``, which also pass the core
+reset's scan bypass cell.
 
 Ports
 -----
@@ -71,8 +73,10 @@ bits        pulse record
 Windows must arrive in job order, and within a job the even well's window comes
 first. A beat in the header position whose marker is wrong, whose well is above
 41 or whose other bits are not 0 is accepted and dropped, ERRORS.PULSE_HEADER
-is set, and the next beat is again taken as a header. The ring holds 32 windows. When it is full,
-``pulse_ready`` stays low until a job has finished reading its windows.
+is set, and the next beat is again taken as a header. The ring holds 32
+windows, and the link takes the next window's header and up to four data
+beats before ``pulse_ready`` stays low until a job has finished reading its
+windows.
 
 Candidate link
 --------------
@@ -110,7 +114,9 @@ Candidates ``c >= n`` are not scored. A header with a wrong marker, a pair above
 20, a count of 0 or above 16, or other bits that are not 0 is accepted and
 dropped, ERRORS.CAND_HEADER is
 set, and the next beat is again taken as a header. The candidate buffer holds
-two sets. When it is full, ``cand_ready`` stays low.
+two sets, and the link takes one more set and up to four beats before
+``cand_ready`` stays low. A set leaves the buffer at its job's last step or
+when it is discarded.
 
 Jobs
 ----
@@ -123,7 +129,9 @@ pair ``p``) with the oldest window in the ring (tag ``U``):
 * ``U = T``: if the two oldest windows both have tag ``T`` and are the windows
   of wells ``2p`` and ``2p+1``, in that order, the job runs. Otherwise the
   candidate set and every window with tag ``T`` at the head of the ring are
-  discarded.
+  discarded. If the oldest window is the window of well ``2p`` with tag ``T``
+  and no other window has fully arrived, the scheduler waits for the next
+  one, with no time-out.
 * ``U - T`` modulo 256 between 1 and 127: the candidate set is older than any
   window in the ring, so its windows were lost, and the candidate set alone is
   discarded.
@@ -134,10 +142,12 @@ Each discarded candidate set sends one error word, and every discard sets
 ERRORS.PAIR_MISMATCH. A lost or damaged header therefore costs only the job
 that it belongs to, and the two streams realign by themselves. A discarded job
 also clears its pair's entry-valid bit, because the pair's next window no
-longer follows a scored one. A window discarded alone sends no word and leaves
-the entry-valid bit of its pair as it was, so after a lost candidate set the
-pair's next job continues from the exit column of the pair's last scored
-window.
+longer follows a scored one. It does so after every earlier job of the pair
+has written back, so the pair's next job without the first-window flag
+starts from the start column with ENTRY_MISSING. A window discarded alone
+sends no word and leaves the entry-valid bit of its pair as it was, so after
+a lost candidate set the pair's next job continues from the exit column of
+the pair's last scored window.
 
 A job without the first-window flag whose pair has had no entry column written
 since the last core reset, or since its last discarded job, is scored from the
@@ -156,7 +166,8 @@ Score link
 
 Each job sends one word per present candidate, in rank order (ascending score,
 ties to the lower candidate index), or one error word. The last word of a job
-has bit 29 set.
+has bit 29 set. Jobs send their words, error words included, in the order of
+the candidate sets.
 
 ==========  ======================================================
 bits        score word
@@ -177,16 +188,18 @@ every other field. A core reset is the one exception to the handshake rule:
 in flight are lost.
 
 The result stage has room for three jobs. A job takes its place at its first
-step, or when it is discarded, and gives it up when its last word has been
-taken. The scheduler starts a job only while there is room, so every job that
-has started also finishes. When ``score_ready`` stays low, the band therefore
-finishes the two jobs behind the one on the link and then stalls, and the next
-job starts once the last word of the held job has been taken. A job that waits
-in the result stage with its scores offers its first word at most eight cycles
-after the last word of the job before it has been taken. After a long hold,
-for example, the second and third jobs follow the first at once, and the
-fourth job's first word comes at least 256 cycles after the first job's last
-word.
+step, or when it is discarded, and gives it up when its last word has entered
+the output registers in front of the link, which hold three words. The
+scheduler starts a job only while there is room, so every job that has started
+also finishes. When ``score_ready`` stays low, the band therefore stalls once
+the output registers and the three places are full. Behind a held job of more
+than three words it finishes the next two jobs, and the job after them starts
+once the held job's last word has entered the output registers. A job that
+waits in the result stage with its scores offers its first word at most eight
+cycles after the last word of the job before it has been taken. After a long
+hold with jobs of 16 words, for example, the second and third jobs follow the
+first at once, and the fourth job's first word comes at least 256 cycles after
+the first job's last word.
 
 APB registers
 -------------
@@ -204,7 +217,7 @@ address         access  reset       register
 ==============  ======  ==========  ================================================
 0x000           RO      0x504D0001  ID
 0x004           WO      0           CTRL: bit 0 COMMIT
-0x008           RO      0           STATUS: bit 0 COMMIT_PENDING, bit 1 CORE_READY
+0x008           RO      see below   STATUS: bit 0 COMMIT_PENDING, bit 1 CORE_READY
 0x00C           RW1C    0           ERRORS: bit 0 PULSE_HEADER, bit 1 CAND_HEADER,
                                     bit 2 PAIR_MISMATCH, bit 3 ENTRY_MISSING
 0x010           RW      0x01002004  WIDTH: W0 9:0, W1 19:10, W2 29:20
@@ -219,24 +232,30 @@ address         access  reset       register
                                     TDO 31:24; 0x104+8x holds TDE 7:0, TG 15:8
 ==============  ======  ==========  ================================================
 
-Bits that a register does not list read 0. Writes to ID and STATUS are
-ignored without an error, CTRL reads 0, and a CTRL write with bit 0 at 0 does
-nothing. The reset values of the tables are
-MATCH 6, MISMATCH 48, INSERT 40, MERGE 24 in every entry, and TM 2, TIO 30, TIE
-10, TDO 36, TDE 12, TG 20 in every context.
+Bits that a register does not list read 0 and are ignored by writes. Writes
+to ID and STATUS are ignored without an error, CTRL reads 0, and a CTRL write
+with bit 0 at 0 does nothing. The reset values of the tables are MATCH 6,
+MISMATCH 48, INSERT 40, MERGE 24 in every entry, and TM 2, TIO 30, TIE 10,
+TDO 36, TDE 12, TG 20 in every context. After an APB reset STATUS reads
+COMMIT_PENDING 1 until the core has the reset values, and CORE_READY follows
+the core.
 
 Commit
 ~~~~~~
 
 A write of 1 to CTRL.COMMIT is accepted when STATUS.COMMIT_PENDING is 0 and
-STATUS.CORE_READY reads 1. CORE_READY reaches the APB side through a
-two-flop synchronizer, so it falls up to about three ``apb_clk`` cycles after
-``rst_n``. A commit accepted in that time is safe: the committed set changes
-while the core is in reset, and the reload after the reset takes the new set. It copies the write set into the committed set in the
-same cycle and sets COMMIT_PENDING. Otherwise the write ends with
+STATUS.CORE_READY reads 1. It copies the write set into the committed set in
+the same cycle and sets COMMIT_PENDING. Otherwise the write ends with
 ``apb_pslverr`` 1 and changes nothing. The committed set changes only on an
-accepted commit or an APB reset, so a transfer into the core never sees it
-change.
+accepted commit or an APB reset. A copy into the core that meets such a change
+is not used for a job, and the core copies the set again.
+
+CORE_READY reaches the APB side through a two-flop synchronizer. It falls at
+most four ``clk`` and three ``apb_clk`` cycles after ``rst_n`` falls, and rises
+at most three ``apb_clk`` cycles after ``pulse_ready`` and ``cand_ready``. A
+commit accepted before CORE_READY has fallen can therefore land during the
+core reset, during the reload or shortly after it, and the core then copies
+the new set once more before any job starts.
 
 The core takes the committed set at its next job boundary. Every job whose
 first step was issued before that boundary uses the old tables in full, and
@@ -250,14 +269,17 @@ Requests that meet
 * A commit and an APB write in the same transfer cannot happen, because APB
   carries one transfer at a time. A write after a commit changes only the write
   set.
-* A commit while a transfer is pending, or while the core is in reset or
-  reloading, is refused with ``apb_pslverr``.
+* A commit while a transfer is pending or while CORE_READY reads 0 is refused
+  with ``apb_pslverr``. One accepted before CORE_READY has fallen can land in a
+  core reset or its reload (see Commit).
 * A write of 1 to an ERRORS bit and a new error of that kind at the same
   ``apb_clk`` edge: the bit stays set. An error sets its bit at an ``apb_clk``
-  edge a few cycles after the beat or job that caused it. So for any one edge,
-  if a read whose access phase begins there does not yet show the error, a
-  write of 1 whose access phase ends there leaves the bit set, and if the read
-  shows it, the write clears it.
+  edge at most ten ``apb_clk`` cycles after its cause (the header's check, the
+  discard, or the entry prefetch of a job without an entry column). A candidate
+  header is checked only once the sets ahead of it have entered the buffer.
+  So for any one edge, if a read whose access phase begins there does not yet
+  show the error, a write of 1 whose access phase ends there leaves the bit
+  set, and if the read shows it, the write clears it.
 * A pulse-ring read and a window write on one SRAM in one cycle: the read goes
   first and the link waits one cycle. The order is not visible at the ports.
 * An entry-column prefetch and a write-back of the same pair: the prefetch waits
@@ -305,8 +327,8 @@ cycles after.
                                                 core reset (rst_n low)                               APB reset (apb_rst_n low)
 ==============================================  ===================================================  ===========================================
 minimum length                                  16 clk cycles                                        8 apb_clk cycles
-pulse_ready, cand_ready                         0 from the third edge, until the reload has ended    0 only if the core is in reset or reloading
-score_valid                                     0, words in flight are lost                          unaffected
+pulse_ready, cand_ready                         0 from the fourth edge until the reload has ended    0 only if the core is in reset or reloading
+score_valid                                     0 from the fourth edge, words in flight are lost     unaffected
 apb_pready                                      unaffected, accesses complete against the write set  0, until two apb_clk edges after release
 write and committed sets                        kept                                                 reset values
 STATUS.CORE_READY                               0 until the reload has ended                         follows the core
@@ -314,7 +336,15 @@ ERRORS                                          kept                            
 pulse ring, candidates, band, entry-valid bits  emptied, entry-valid bits cleared                    kept
 ==============================================  ===================================================  ===========================================
 
-After a core reset the core reloads its working tables from the committed set,
-which takes at most 64 ``clk`` cycles, and then raises ``pulse_ready`` and
-``cand_ready``. After an APB reset the core applies the reset values at its next
-job boundary, as for a commit.
+A beat or word can still pass at each of the first three ``clk`` edges after
+``rst_n`` falls, and a beat taken then is lost. An error detected in the last
+two cycles before the core reset acts can be lost too. After a core reset the
+core reloads its working tables from the committed set, which takes 21 ``clk``
+cycles, and then raises ``pulse_ready`` and ``cand_ready``. They are 1 again
+from the 26th ``clk`` edge after ``rst_n`` rises (the reset's three edges, the
+reload and the ready register). Each link takes its next beat as a header, so
+what a sender goes on sending of a window or set that the reset cut is dropped
+beat by beat with PULSE_HEADER or CAND_HEADER until the streams realign.
+
+After an APB reset the core applies the reset values at its next job
+boundary, as for a commit.

@@ -418,9 +418,19 @@ Once the core has seen the reset, new jobs therefore wait until it has ended
 and a clean copy of the reset values has been made, while jobs already in the
 band finish with the tables they started with. Every job runs with either the
 complete set from before the reset or the complete reset values, and
-COMMIT_PENDING reads 1 until the clean copy. The argument holds for an
-``apb_clk`` period of two to fifteen ``clk`` periods, and 200 MHz against 937.5
-MHz gives 4.7.
+COMMIT_PENDING reads 1 until the clean copy.
+
+A commit accepted just before CORE_READY falls in ``apb_clk`` can also land in
+a core reset or in the reload after it, at most four ``clk`` and three
+``apb_clk`` cycles after ``rst_n`` falls. The reload counts as a request of
+its own and never acknowledges a commit, so the commit's request stays up and
+the core copies the set once more. That copy ends long before the first job
+can start, since the job needs two whole windows (66 beats) in the emptied
+ring after ``pulse_ready`` rises.
+
+Both arguments hold for an ``apb_clk`` period of two to fifteen ``clk``
+periods, with the one-period maximum delay from ``apb_clk`` to ``clk`` met,
+and 200 MHz against 937.5 MHz gives 4.7.
 
 The third core stage is there for the link ports. Each link gates its port
 (``pulse_ready``, ``cand_ready``, ``score_valid``) with the reset, because no
