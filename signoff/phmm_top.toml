@@ -58,7 +58,7 @@ reason = "the commit request and its acknowledge are toggles, core_ready is a le
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb*commit_pulse_q*", "u_apb*commit_trans_q*"]
-reason = "the committed set is held while apply_request is high, and the core takes it only under apply_request, which comes from u_request_sync"
+reason = "the core reads the committed set only under apply_request, which comes from u_request_sync, and the set changes only on an accepted commit or an APB reset. An APB reset loads the reset values at the first apb_clk edge after the synchronized reset rises, whatever the core is doing, and the core copies again until a copy is clean. A commit accepted just before CORE_READY falls can land in a core reset or its reload, which never acknowledges it, so the core copies the set again before the first job. Both cases hold for an apb_clk period of 2 to 15 clk periods with the one-period maximum delay from apb_clk to clk met (specification, Resets)"
 
 [power]
 mode = "func"
