@@ -25,7 +25,9 @@ lone discard, the removal of the tiles' early derate and the SRAM clock
 window, with the layouts L17 and L18, and ``release_1_2.rst`` the release
 run R1.2 on commit 72103ff. ``stall_latency.rst`` records the stall-latency
 check counted from the scheduler's decision register (4 cycles), one stage
-earlier than the count of 3 in the release records.
+earlier than the count of 3 in the release records, and
+``interface_ports.rst`` what was read and run for the interface figures
+corrected after release 1.2.
 
 ======  ==========  ==================  ===========  =========  ========  ========  ========  ==================
 run     level       stage reached       WNS (ps)     TNS (ps)   hold      overflow  DRC       area
