@@ -3,10 +3,12 @@
 // which reaches clk through a synchronizer; apply_request is high while it
 // differs from the core's acknowledge toggle, after a core reset until the
 // reload is done, and after an APB reset until a copy has run with no APB
-// reset in sight. The committed set is held for as long. The acknowledge
-// toggle, core_ready and one toggle per error kind go back through
-// synchronizers into apb_clk, and each error toggle is returned to clk
-// before it may flip again.
+// reset in sight. The committed set can still change while apply_request is
+// high, by an APB reset or by a commit that lands in a core reset or its
+// reload; the core then copies it again before any job uses it (Carnotite-PHMM
+// specification, Resets). The acknowledge toggle, core_ready and one toggle
+// per error kind go back through synchronizers into apb_clk, and each error
+// toggle is returned to clk before it may flip again.
 module phmm_apb_config (
   input  logic         apb_clk,
   input  logic         apb_rst,

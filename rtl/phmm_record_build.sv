@@ -108,10 +108,11 @@ module phmm_record_build
   end
 
   // The slice is taken a cycle ahead of the record, because the select and
-  // the committed set's long route did not fit in one cycle together. The
-  // core reads the set only under apply_request, which is high from before
-  // the first table beat, so the slice is the same one cycle earlier. Only a
-  // table write reads the slice, so its clock runs only then.
+  // the committed set's long route did not fit in one cycle together. A table
+  // write can therefore carry a slice from before a change of the set; such a
+  // copy is not used for a job, because the core copies the set again
+  // (Carnotite-PHMM interface, Commit). Only a table write reads the slice, so
+  // its clock runs only then.
   logic clk_table;
 
   phmm_clock_gate u_gate_table (
